@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeram7_256x32.v
+// Behavioural model of the 256x32 single-port SRAM
+// ============================================================================
+
+module fakeram7_256x32 (
+  rd_out,
+  wd_in,
+  addr_in,
+  we_in,
+  ce_in,
+  clk
+);
+
+  output reg [31:0] rd_out;
+  input      [31:0] wd_in;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input             ce_in;
+  input             clk;
+
+  reg [31:0] memory [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+// ============================================================================
+// bit_sync.sv
+// Two-flop synchronizer for one level
+// ============================================================================
+
+module bit_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q           <= first_stage;
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// ============================================================================
+// nz_bank_ram.sv
+// Nonzero bank, 256 words of 64 bits
+// ============================================================================
+
+module nz_bank_ram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .rd_out  (read_data),
+    .wd_in   (write_data),
+    .addr_in (address),
+    .we_in   (write),
+    .ce_in   (enable),
+    .clk     (clk)
+  );
+
+endmodule
