@@ -42,7 +42,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/spmv_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeram_256x128"],
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeram_256x128", "spmv_lane"],
   "platform": "asap7",
   "flow": {
     "config": "flow/synth/spmv_core.mk",
