@@ -1,0 +1,95 @@
+# ============================================================================
+# spmv_core.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/spmv_core.limits.toml"
+design  = "designs/spmv_core.json"
+
+[files]
+synth = "build/flow/spmv_core/1_synth.v"
+odb   = "build/flow/spmv_core/6_final.odb"
+gds   = "build/flow/spmv_core/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/spmv_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/spmv_core.shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Scan pins take 40% of their clock's period outside, and in shift mode every
+# other pin does too.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4704]
+output_ns = [0.0, 0.4704]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+# The lane's memories, once more at this level
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "spmv_lane"
+lef  = "build/flow/spmv_lane/views/spmv_lane.lef"
+gds  = "build/flow/spmv_lane/6_final.gds"
+lib  = { slow = "build/flow/spmv_lane/views/spmv_lane_SS.lib", typical = "build/flow/spmv_lane/views/spmv_lane_TT.lib", fast = "build/flow/spmv_lane/views/spmv_lane_FF.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the synchronizer flops take their scan input and the tester holds the reset pins"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops and the chains are stitched after synthesis"
