@@ -8,7 +8,7 @@ package spmv_pkg;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int LANE_QUEUE_DEPTH = 16;
+  localparam int LANE_QUEUE_DEPTH = 32;
   localparam int INGRESS_DEPTH    = 8;
   localparam int LANE_ROWS        = 256;
   localparam int TILE_ROWS        = 1024;
