@@ -51,6 +51,32 @@ def power_of_two(exponent, rng=None):
     return (sign << 31) | ((127 + exponent) << 23) | mantissa
 
 
+def pack(sign, exponent, significand):
+    # significand in [2^23, 2^24) stands for significand * 2^(exponent - 23)
+    biased = max(1, min(254, exponent + 127))
+    return (sign << 31) | (biased << 23) | (significand & 0x7FFFFF)
+
+
+def random_normal(rng, low, high):
+    low = max(-126, min(127, low))
+    high = max(low, min(127, high))
+    return random_value(rng, low, high)
+
+
+def exponent_of(bits):
+    return ((bits >> 23) & 0xFF) - 127
+
+
+def is_normal(bits):
+    return 0 < (bits >> 23) & 0xFF < 0xFF
+
+
+def nudge(bits, ulps):
+    # a few units in the last place away, same sign
+    magnitude = max(0x00800000, min(0x7F7FFFFF, (bits & 0x7FFFFFFF) + ulps))
+    return (bits & 0x80000000) | magnitude
+
+
 # ============================================================================
 # Sparse block in lane storage order
 # ============================================================================
@@ -271,8 +297,323 @@ def run_workload():
     for row in range(TILE_ROWS):
         case.vrd(BANK_Q, row)
     case.wait_out()
+
+    lane_passes(case, block)
     case.end()
     return case
+
+
+# ============================================================================
+# Lane work beyond SpMV (workload run, the only run of the lane partition)
+# ============================================================================
+
+NEAR_ONE = 0x3F800001
+
+
+def cancellation_pair(rng, lane_row):
+    # With s = 1 + 2^-23 the exact product s*a holds 48 significant bits, and b removes its upper
+    # part, so the leading one of fma(s, a, b) falls at every depth of the FMA window in every lane.
+    top = 1 << 23
+    depth = lane_row % 47
+    style = (lane_row // 47) % 6
+    if depth <= 22 or style == 4:
+        difference = 0
+        low = rng.randrange(1 << depth, 1 << (depth + 1)) if depth <= 22 else rng.randrange(top)
+    else:
+        difference = 1 << (depth - 23)
+        if style in (2, 3):
+            difference = -difference
+        if max(0, difference - 1) > min(top - 1, top - 2 + difference):
+            difference = -difference
+        low = rng.randint(max(0, difference - 1), min(top - 1, top - 2 + difference))
+    sign = rng.getrandbits(1)
+    exponent = rng.randint(-40, 40)
+    a = pack(sign, exponent, top + low)
+    b = pack(sign ^ (style != 5), exponent, top + low + 1 - difference)
+    return a, b
+
+
+def rounding_pair(rng, lane_row):
+    # b against a at every alignment distance, exact ties, near ties, exact zeros and far operands
+    kind = lane_row % 8
+    sign = rng.getrandbits(1)
+    other = rng.getrandbits(1)
+    exponent = rng.randint(-60, 60)
+    significand = (1 << 23) | rng.getrandbits(23)
+    if kind == 0:
+        distance = (lane_row // 8) % 64 - 12
+        b_exponent, b_significand = exponent - distance, (1 << 23) | rng.getrandbits(23)
+    elif kind == 1:
+        b_exponent, b_significand = exponent - 24, 1 << 23
+    elif kind == 2:
+        b_exponent, b_significand = exponent - 24, (1 << 23) | (1 << rng.randrange(23))
+    elif kind == 3:
+        b_exponent, b_significand, other = exponent, significand, sign ^ 1
+    elif kind == 4:
+        delta = rng.randint(1, 1 << rng.randrange(23))
+        b_significand = max(1 << 23, min((2 << 23) - 1, significand ^ delta))
+        b_exponent, other = exponent, sign ^ 1
+    elif kind == 5:
+        b_exponent, b_significand = exponent - 25 - rng.randrange(2), (1 << 23) | (rng.getrandbits(1) << 22)
+    elif kind == 6:
+        distance = rng.choice([-70, -30, 26, 48, 60, 75, 98, 99, 100, 101, 140])
+        exponent = rng.randint(max(-126, -126 + distance), min(127, 127 + distance))
+        b_exponent, b_significand = exponent - distance, (1 << 23) | rng.getrandbits(23)
+    else:
+        exponent = -126 + rng.randrange(3)
+        b_exponent, b_significand, other = exponent, significand - rng.randint(-3, 3), sign ^ rng.getrandbits(1)
+    return pack(sign, exponent, significand), pack(other, b_exponent, b_significand)
+
+
+def dot_values(rng, number):
+    # 16 values, [lane][partial], each the only nonzero of its partial in a DOT against 1.0
+    style = number % 6
+    base = rng.randint(-90, 90)
+    values = [[random_normal(rng, base - 40, base) for _ in range(4)] for _ in range(LANES)]
+    if style == 0:
+        for lane in range(LANES):
+            for j in range(4):
+                if rng.randrange(8) == 0:
+                    values[lane][j] = rng.choice([0, NEG_ZERO])
+    elif style == 1:
+        offsets = [rng.choice([0, 8, 23, 24, 25, 31, 32, 33, 40, 60]) for _ in range(LANES)]
+        values = [[random_normal(rng, base - offsets[lane] - 3, base - offsets[lane]) for _ in range(4)]
+                  for lane in range(LANES)]
+    elif style == 2:
+        for lane in (1, 3):
+            values[lane] = [value ^ 0x80000000 for value in values[lane - 1]]
+            values[lane][rng.randrange(4)] = nudge(values[lane][0], rng.randint(-9, 9))
+    elif style == 3:
+        for lane in range(LANES):
+            for j in (1, 3):
+                values[lane][j] = nudge(values[lane][j - 1] ^ 0x80000000, rng.randint(-20, 20))
+    elif style == 4:
+        for lane in range(LANES):
+            for j in (1, 3):
+                head = values[lane][j - 1]
+                values[lane][j] = pack(rng.getrandbits(1), exponent_of(head) - 24, 1 << 23)
+    else:
+        high = rng.getrandbits(1)
+        for lane in range(LANES):
+            for j in range(4):
+                exponent = rng.randint(120, 127) if high else rng.randint(-126, -118)
+                values[lane][j] = pack(rng.getrandbits(1), exponent, (1 << 23) | rng.getrandbits(23))
+    return values
+
+
+def zero_values(pattern):
+    # two partials whose sum underflows to -0 (pair bit 1) or to +0 (pair bit 0), low and high pair
+    # of each lane, so the merges and the adder tree meet signed zeros
+    low, high = pack(1, -126, 0xC00000), pack(0, -126, 0x800000)
+    values = []
+    for lane in range(LANES):
+        values.append([])
+        for negative in pattern[lane]:
+            flip = 0 if negative else 0x80000000
+            values[lane] += [low ^ flip, high ^ flip]
+    return values
+
+
+ZERO_PATTERNS = [
+    ((1, 1), (1, 1), (0, 0), (0, 0)),
+    ((0, 0), (0, 0), (1, 1), (1, 1)),
+    ((1, 1), (0, 0), (1, 1), (0, 0)),
+    ((0, 0), (1, 1), (0, 0), (1, 1)),
+    ((1, 0), (0, 1), (1, 1), (1, 0)),
+    ((1, 1), (1, 1), (1, 1), (1, 1)),
+]
+
+
+def upstream_for(rng, number, local):
+    # partials that cancel the local total, lie far from it or halve its last place
+    kind = number % 5
+    if not is_normal(local) or kind == 0:
+        return random_normal(rng, -20, 20) if not is_normal(local) else \
+            random_normal(rng, exponent_of(local) - 40, min(127, exponent_of(local) + 40))
+    if kind == 1:
+        return nudge(local ^ 0x80000000, rng.randint(-300, 300))
+    if kind == 2:
+        return rng.choice([0, NEG_ZERO])
+    if kind == 3:
+        distance = rng.choice([-70, -40, -33, -32, 32, 33, 40, 70])
+        return pack(rng.getrandbits(1), max(-126, min(127, exponent_of(local) - distance)),
+                    (1 << 23) | rng.getrandbits(23))
+    return pack(rng.getrandbits(1), exponent_of(local) - 24, 1 << 23)
+
+
+def lane_passes(case, block):
+    rng = case.rng
+    tile = case.tile
+
+    def fill_pairs(maker):
+        pairs = [maker(rng, row // LANES) for row in range(TILE_ROWS)]
+        case.fill_bank(BANK_R, [a for a, _ in pairs])
+        case.fill_bank(BANK_P, [b for _, b in pairs])
+
+    # FMA normalization at every depth, then rounding and alignment
+    fill_pairs(cancellation_pair)
+    case.axpy(NEAR_ONE, BANK_R, BANK_P, BANK_X)
+    case.send(BANK_X)
+    fill_pairs(rounding_pair)
+    case.axpy(f32(1.0), BANK_R, BANK_P, BANK_X)
+    case.send(BANK_X)
+    case.wait_out()
+
+    # passes and DOTs that read q, the last one clearing it
+    def reduce(tag, a, b, clear=0):
+        case.dot(tag, a, b, clear=clear)
+        case.chain(tag, upstream_for(rng, tag, tile.local_total_waiting(tag)))
+        case.wait_chain()
+
+    reduce(1, BANK_Q, BANK_R)
+    reduce(2, BANK_P, BANK_Q)
+    case.scale(f32(0.5), BANK_Q, BANK_P)
+    case.axpy(f32(-1.5), BANK_P, BANK_Q, BANK_R)
+    case.axpy(f32(0.75), BANK_Q, BANK_X, BANK_X, clear=1)
+    for row in rng.sample(range(TILE_ROWS), 16):
+        for bank in (BANK_Q, BANK_X, BANK_R, BANK_P):
+            case.vrd(bank, row)
+    for column in range(0, 256, 3):
+        case.x(column, random_value(rng))
+    reduce(3, BANK_Q, BANK_Q, clear=1)
+    for row in rng.sample(range(TILE_ROWS), 16):
+        case.vrd(BANK_Q, row)
+    case.scale(f32(-2.0), BANK_R, BANK_R)
+    case.axpy(f32(0.25), BANK_P, BANK_R, BANK_P)
+    case.send(BANK_P)
+    case.wait_out()
+
+    # adder tree and chain adder: x holds one nonzero per partial, r holds 1.0 there
+    case.scale(0, BANK_R, BANK_X)
+    case.scale(0, BANK_R, BANK_R)
+    for row in range(16):
+        case.vwr(BANK_R, row, f32(1.0))
+    for number in range(60):
+        values = dot_values(rng, number)
+        for lane in range(LANES):
+            for j in range(4):
+                case.vwr(BANK_X, 4 * j + lane, values[lane][j])
+        tag = number % 16
+        case.dot(tag, BANK_X, BANK_R)
+        case.chain(tag, upstream_for(rng, number, tile.local_total_waiting(tag)))
+        case.wait_chain()
+
+    # signed zeros, with a -0 partial so that the sign of the local total shows
+    for number, pattern in enumerate(ZERO_PATTERNS + ZERO_PATTERNS[-1:]):
+        values = zero_values(pattern)
+        for lane in range(LANES):
+            for j in range(4):
+                case.vwr(BANK_X, 4 * j + lane, values[lane][j])
+        case.dot(number, BANK_X, BANK_R)
+        case.chain(number, 0 if number == len(ZERO_PATTERNS) else NEG_ZERO)
+        case.wait_chain()
+
+    # special operands against every special addend, then special scalars
+    specials = [0, NEG_ZERO, POS_INF, NEG_INF, QNAN, 0x7F800001, 0xFFC12345, 0x00000123, 0x80000001,
+                MAX_FINITE, MIN_NORMAL, f32(1.0), f32(-1.0)]
+    for index in range(len(specials) ** 2):
+        case.vwr(BANK_R, index, specials[index // len(specials)])
+        case.vwr(BANK_P, index, specials[index % len(specials)])
+    case.axpy(f32(1.5), BANK_R, BANK_P, BANK_X)
+    case.send(BANK_X)
+    for scalar in (QNAN, POS_INF, NEG_INF, NEG_ZERO, 0x00000123, MAX_FINITE):
+        case.axpy(scalar, BANK_R, BANK_P, BANK_X)
+        for k in range(len(specials)):
+            case.vrd(BANK_X, len(specials) * k + rng.choice([0, 2, 11]))
+    case.wait_out()
+
+    # VRD of q right behind an X of its row, then X elements of special values
+    case.clear()
+    columns = [column for column in range(256)
+               if any(block.columns[(lane, column)][1] for lane in range(LANES))]
+    for column in rng.sample(columns, 24):
+        lane = rng.choice([lane for lane in range(LANES) if block.columns[(lane, column)][1]])
+        start, length = block.columns[(lane, column)]
+        row = block.storage[lane][start + length - 1][0]
+        case.x(column, random_value(rng))
+        case.vrd(BANK_Q, 4 * row + lane)
+    touched = set()
+    for column, value in zip(rng.sample(columns, 6), (QNAN, POS_INF, 0x00000123, NEG_ZERO, 0x7F800001, 0)):
+        case.x(column, value)
+        for lane in range(LANES):
+            start, length = block.columns[(lane, column)]
+            touched |= {4 * block.storage[lane][n][0] + lane for n in range(start, start + length)}
+    for row in sorted(touched):
+        case.vrd(BANK_Q, row)
+    case.fence()
+    case.wait_out()
+
+    # 64 X elements at once on the longest column, more than a staging queue holds
+    _, column = max(block.columns, key=lambda key: block.columns[key][1])
+    for _ in range(64):
+        case.x(column, random_value(rng, -2, 2))
+    case.fence()
+    case.wait_out()
+    for lane in range(LANES):
+        start, length = block.columns[(lane, column)]
+        for n in range(start, start + length):
+            case.vrd(BANK_Q, 4 * block.storage[lane][n][0] + lane)
+    case.wait_out()
+
+    # DOT ahead of its last X elements, and X elements of the next pass behind it
+    for column in range(200):
+        case.x(column, random_value(rng))
+    case.dot(4, BANK_Q, BANK_Q, 256, clear=1)
+    for column in range(200, 256):
+        case.x(column, random_value(rng))
+    for column in range(64):
+        case.x(column, random_value(rng))
+    case.chain(4, random_value(rng, 10, 20))
+    case.wait_chain()
+    case.fence()
+    case.wait_out()
+    for row in range(0, TILE_ROWS, 5):
+        case.vrd(BANK_Q, row)
+    case.wait_out()
+
+    # LOAD of a second block with long columns, one of them the whole store, and q sent through x
+    long_block = Block()
+    for lane in range(LANES):
+        lengths = [17, 34, 68, 136, 257]
+        rng.shuffle(lengths)
+        for column, length in enumerate(lengths):
+            long_block.add(lane, column, [(rng.randrange(LANE_ROWS), random_value(rng)) for _ in range(length)])
+        long_block.columns[(lane, 5)] = (0, NZ_CAPACITY)
+    case.load_block(long_block, range(6))
+    case.clear()
+    for column in range(6):
+        case.x(column, random_value(rng))
+    case.fence()
+    case.wait_out()
+    case.scale(f32(1.0), BANK_Q, BANK_X)
+    case.send(BANK_X)
+    case.wait_out()
+
+    # core reset in the middle of a DOT, then a DOT from fresh partials
+    case.scale(0, BANK_Q, BANK_R)
+    case.scale(0, BANK_Q, BANK_X)
+    for row in range(16):
+        case.vwr(BANK_R, row, f32(1.0))
+        case.vwr(BANK_X, row, random_value(rng))
+    case.settle()
+    case.dot(5, BANK_X, BANK_R)
+    case.idle(40)
+    case.core_reset(4)
+    case.idle(300)
+    reduce(6, BANK_X, BANK_R)
+    case.fence()
+    case.wait_out()
+
+    # the reset returned every load pointer to 0, so 512 nonzeros fit in a lane and the next one
+    # overflows, one lane at a time because the lanes share the status bit
+    for lane in range(LANES):
+        for n in range(NZ_CAPACITY + 1):
+            case.elem(nz_element(lane, rng.randrange(LANE_ROWS), random_value(rng)))
+        case.fence()
+        case.wait_out()
+        assert tile.out[-1] & 0x1F == 0x02
+        case.ring_access(RING_WRITE, RING_STATUS_CLEAR, 0x02)
+        case.idle(200)
 
 
 def loop_block(rng):
@@ -481,6 +822,20 @@ def run_chain():
     case.chain(13, upstream())
     case.idle(20)
     case.dot(13, BANK_P, BANK_P)
+    case.wait_chain()
+
+    # a local total held under the tag of the last upstream partial, while another total arrives
+    case.dot(14, BANK_X, BANK_R)
+    case.dot_done()
+    case.chain(14, upstream())
+    case.wait_chain()
+    case.dot(14, BANK_P, BANK_X)
+    case.dot_done()
+    case.dot(12, BANK_R, BANK_X)
+    case.dot_done()
+    case.chain(14, upstream())
+    case.wait_chain()
+    case.chain(12, upstream())
     case.wait_chain()
     case.fence()
     case.wait_out()
@@ -800,6 +1155,16 @@ def run_order():
     case.wait_out()
     read_q()
 
+    # FENCE of count 0 behind 150 X elements, which then count for the next closer
+    spmv_pass()
+    spmv_pass()
+    spmv_pass(range(22))
+    case.fence(0)
+    case.wait_out()
+    case.fence(150)
+    case.wait_out()
+    read_q()
+
     # COL for a queued column, then NZ loaded behind a walk
     column = 5
     case.clear()
@@ -889,6 +1254,18 @@ def run_idle():
     for k in range(4):
         case.vrd(BANK_X, 17)
         case.idle(80)
+    case.wait_out()
+
+    # router credits held: eight replies take the tile's credits, four fill its result queue, and two
+    # more wait in the ingress queue for room
+    case.credit_mode(hold=1)
+    for k in range(14):
+        if k % 3:
+            case.vrd(BANK_Q, rng.randrange(64))
+        else:
+            case.vrd(BANK_X, 17)
+    case.idle(100)
+    case.credit_mode(release=1)
     case.wait_out()
 
     # upstream partial into an idle tile

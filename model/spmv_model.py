@@ -368,16 +368,16 @@ class Tile:
     # Pass closers (DOT, FENCE)
     # ------------------------------------------------------------------
     def _closer_arrives(self, tag, opcode, operands, data):
+        # A count below the X elements already accepted takes only its own
+        # count, and the rest are counted for the next closer.
         count = data & 0xFFFF
-        if self.counted > count:
-            raise ModelError("closer count %d below the %d X elements already accepted" % (count, self.counted))
-        need = count - self.counted
-        self.counted = 0
-        if need == 0:
+        if self.counted >= count:
+            self.counted -= count
             self._run_closer(tag, opcode, operands, data)
-        else:
-            self.closer = (tag, opcode, operands, data)
-            self.closer_need = need
+            return
+        self.closer = (tag, opcode, operands, data)
+        self.closer_need = count - self.counted
+        self.counted = 0
 
     def _run_closer(self, tag, opcode, operands, data):
         if opcode == OP_FENCE:

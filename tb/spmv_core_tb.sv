@@ -20,6 +20,11 @@ module spmv_core_tb;
   localparam real RING_PERIOD    = 5.0;
   localparam real RING_PHASE     = 1.313;
 
+  // Figure limits
+  localparam real SPMV_RATE_LEAST = 3.2;
+  localparam int  LOOP_MOST       = 7;
+  localparam int  CHAIN_HOP_MOST  = 6;
+
   localparam logic [3:0] OP_END         = 4'd0;
   localparam logic [3:0] OP_ELEM        = 4'd1;
   localparam logic [3:0] OP_WAIT_OUT    = 4'd2;
@@ -315,6 +320,7 @@ module spmv_core_tb;
   longint      spmv_end_ns;
   int          x_sent;
   int          nz_sent;
+  logic        spmv_closed;
   longint      chain_in_cycle [16];
   logic        chain_in_pending [16];
   logic        chain_in_timed [16];
@@ -334,6 +340,7 @@ module spmv_core_tb;
     spmv_end_ns         = 0;
     x_sent              = 0;
     nz_sent             = 0;
+    spmv_closed         = 1'b0;
     chain_hop_timed     = -1;
     chain_hop_least     = -1;
     foreach (chain_in_pending[i]) begin
@@ -401,7 +408,7 @@ module spmv_core_tb;
     end
 
     // Elements sent to the tile
-    if (elem_in_valid) begin
+    if (elem_in_valid && !spmv_closed) begin
       if (elem_in_data[47:45] == 3'd0) begin
         x_sent++;
         if (first_x_cycle < 0) begin
@@ -422,7 +429,7 @@ module spmv_core_tb;
       else if (elem_out_data !== expected_out[out_count])
         error($sformatf("elem_out element %0d: expected %s, seen %s", out_count, element_text(expected_out[out_count]),
                         element_text(elem_out_data)));
-      if (elem_out_data[47:45] == 3'd5) begin
+      if (elem_out_data[47:45] == 3'd5 && !spmv_closed) begin
         last_response_cycle = cycle;
         spmv_end_ns         = longint'($realtime);
       end
@@ -668,7 +675,8 @@ module spmv_core_tb;
       @(negedge clk);
   endtask
 
-  // MARK 1 also starts the SpMV measurement, so X elements sent before it are not counted.
+  // MARK 1 starts the SpMV measurement, so X elements sent before it are not counted, and MARK 2
+  // ends it, so later work leaves the figures alone.
   task automatic mark(input int id, input int count);
     $display("MARK %0d %0d", id, cycle);
     mark_cycle[id] = cycle;
@@ -676,7 +684,10 @@ module spmv_core_tb;
     if (id == 1) begin
       first_x_cycle = -1;
       x_sent        = 0;
+      spmv_closed   = 1'b0;
     end
+    if (id == 2 && test_name == "workload")
+      spmv_closed = 1'b1;
   endtask
 
   // ==========================================================================
@@ -755,15 +766,25 @@ module spmv_core_tb;
     longint same;
     longint distinct;
     real    loop;
+    longint nonzeros;
+    longint spmv;
+    real    rate;
+    int     hop;
 
     if (test_name == "workload") begin
       if (first_x_cycle < 0 || last_response_cycle < first_x_cycle || x_sent % 256 != 0) begin
         error($sformatf("workload: no X elements and final FENCE response to measure (%0d X, %0d NZ)", x_sent, nz_sent));
       end else begin
-        $display("FIGURE spmv_nonzeros %0d", nz_sent * (x_sent / 256));
-        $display("FIGURE spmv_cycles %0d", last_response_cycle - first_x_cycle);
+        nonzeros = nz_sent * (x_sent / 256);
+        spmv     = last_response_cycle - first_x_cycle;
+        rate     = real'(nonzeros) / real'(spmv);
+        $display("FIGURE spmv_nonzeros %0d", nonzeros);
+        $display("FIGURE spmv_cycles %0d", spmv);
         $display("FIGURE spmv_start_ns %0d", spmv_start_ns);
         $display("FIGURE spmv_end_ns %0d", spmv_end_ns);
+        if (rate < SPMV_RATE_LEAST)
+          error($sformatf("workload: %0.3f nonzeros a cycle (%0d in %0d cycles), expected at least %0.1f", rate, nonzeros,
+                          spmv, SPMV_RATE_LEAST));
       end
     end
 
@@ -777,16 +798,20 @@ module spmv_core_tb;
         $display("INFO accumulate loop: %0d X elements, %0d cycles on one row, %0d on distinct rows, %0.2f cycles a nonzero",
                  mark_count[1], same, distinct, loop);
         $display("FIGURE accumulate_loop_cycles %0d", longint'(loop));
+        if (longint'(loop) > LOOP_MOST)
+          error($sformatf("loop: accumulate loop of %0d cycles, expected at most %0d", longint'(loop), LOOP_MOST));
       end
     end
 
     if (test_name == "chain" || chain_hop_timed >= 0) begin
-      if (chain_hop_timed >= 0)
-        $display("FIGURE chain_hop_cycles %0d", chain_hop_timed);
-      else if (chain_hop_least >= 0)
-        $display("FIGURE chain_hop_cycles %0d", chain_hop_least);
-      else
+      hop = chain_hop_timed >= 0 ? chain_hop_timed : chain_hop_least;
+      if (hop >= 0) begin
+        $display("FIGURE chain_hop_cycles %0d", hop);
+        if (hop > CHAIN_HOP_MOST)
+          error($sformatf("chain: hop of %0d cycles, expected at most %0d", hop, CHAIN_HOP_MOST));
+      end else begin
         error("chain: no chain_in partial was followed by a chain_out result of its tag");
+      end
     end
   endtask
 
