@@ -200,7 +200,7 @@ def build_case(generator):
 def build_bench():
     sources = [
         "rtl/pkg/spmv_pkg.sv",
-        "tests/lane/ICGx1_ASAP7_75t_R.sv",
+        "tests/models/ICGx1_ASAP7_75t_R.sv",
         "macros/fakeram_256x64.v",
         "macros/fakeram7_256x32.v",
         "macros/fakeregfile_128x64.v",

@@ -21,7 +21,7 @@ mkdir -p "$out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SHORTREAL \
   --top-module top_smoke_tb --Mdir "$out" \
   rtl/pkg/spmv_pkg.sv rtl/lib/*.sv macros/*.v rtl/fp/*.sv "${lanes[@]}" rtl/top/*.sv \
-  tests/top/ICGx1_ASAP7_75t_R.sv tests/top/top_smoke_tb.sv > "$out/build.log" 2>&1 \
+  tests/models/ICGx1_ASAP7_75t_R.sv tests/top/top_smoke_tb.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
 "$out/Vtop_smoke_tb" | tee "$out/run.log"

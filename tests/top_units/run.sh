@@ -7,7 +7,7 @@ set -euo pipefail
 
 ROOT="$(cd "$(dirname "$0")/../.." && pwd)"
 BUILD="${TOP_UNITS_BUILD:-$ROOT/build/top_units}"
-ICG_MODEL="${ICG_MODEL:-$BUILD/ICGx1_ASAP7_75t_R.sv}"
+ICG_MODEL="${ICG_MODEL:-$ROOT/tests/models/ICGx1_ASAP7_75t_R.sv}"
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
   TESTS=(adder_tree_test chain_adder_test ring_node_test config_sync_test)

@@ -1,6 +1,6 @@
 // ============================================================================
 // ICGx1_ASAP7_75t_R.sv
-// Simulation model of the ASAP7 clock gate cell
+// Simulation model of the kit clock gate cell
 // ============================================================================
 
 module ICGx1_ASAP7_75t_R (
