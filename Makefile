@@ -18,9 +18,24 @@ include flow/core.mk
 # Groups
 # ============================================================================
 
-.PHONY: help synth ci core-early
+.PHONY: help synth ci ci-model ci-function core-early
 synth: lane-synth core-synth
-ci: lane-ci lane-early core-early
+ci: ci-model ci-function lane-ci lane-early core-early
+	@echo "ci: 5 passed, 0 failed"
+
+# Reference model, generated cases and FP32 units
+ci-model:
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) tests/model/test_spmv_model.py
+	bash tests/fp/run.sh
+	$(PYTHON) tests/lane/run_lane_test.py
+	bash tests/top_units/run.sh
+	bash tests/top/run_smoke.sh
+
+# Sign-off's lock, design, bench, coverage and mutant checks at both levels
+ci-function:
+	signoff run signoff/spmv_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_lane
+	signoff run signoff/spmv_core.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_core
 
 # Sign-off's early checks on the top's synthesized netlist
 core-early: $(CORE)/1_synth.v
@@ -29,6 +44,6 @@ core-early: $(CORE)/1_synth.v
 help:
 	@echo "Lane partition:  lane-synth lane-floorplan lane-pdn lane-place lane-views lane-check"
 	@echo "Top level:       core-synth core-early"
-	@echo "Integration:     ci (lane through global placement, gated, and early sign-off), synth"
+	@echo "Integration:     ci (model, bench, coverage, mutants, lane through global placement, early sign-off), synth"
 	@echo "Options:         SPMV_STUB=DIR (stand-in spmv_lane.sv and spmv_core.sv)"
 	@echo "                 SPMV_LANE_WIDTH=UM (fixed lane width), LANE_VIEW_SOURCE=STAGE"

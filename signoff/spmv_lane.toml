@@ -63,6 +63,20 @@ model = ["macros/fakeram7_256x32.v"]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# The lane is tested where it stands, so the top's vector banks are simulated too
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Power is that of the top's workload run, over its sustained SpMV window.
+[power]
+from_ns = "spmv_start_ns"
+to_ns   = "spmv_end_ns"
+
 # ============================================================================
 # Scan
 # ============================================================================

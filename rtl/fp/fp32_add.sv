@@ -5,6 +5,9 @@
 
 module fp32_add
   import spmv_pkg::*;
+#(
+  parameter int LATENCY = FP_ADD_LATENCY
+)
 (
   input  logic        clk,
   input  logic [31:0] a,
@@ -14,13 +17,14 @@ module fp32_add
 
   localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
 
-  // The registers below are placed for exactly this latency.
-  if (FP_ADD_LATENCY != 2) begin : g_latency_check
-    $error("fp32_add: spmv_pkg latency does not match the pipeline");
+  // The registers below are placed for a latency of 2, or 3 with the
+  // alignment register.
+  if (LATENCY != 2 && LATENCY != 3) begin : g_latency_check
+    $error("fp32_add: latency must be 2 or 3");
   end
 
   // ==========================================================================
-  // Stage 0: decode, align, add
+  // Stage 0: decode, align, add (align alone with LATENCY 3)
   // ==========================================================================
 
   // Window of 27 bits: larger-exponent operand in [26:3], guard and round in [2:1], sticky in [0]
@@ -87,20 +91,52 @@ module fp32_add
   assign a_aligned = align(a_significand, b_minus_a);
   assign b_aligned = align(b_significand, a_minus_b[7:0]);
 
+  logic [26:0] add_large;
+  logic [26:0] add_aligned;
+  logic        add_swap;
+  logic        add_a_sign;
+  logic        add_b_sign;
+  logic [7:0]  add_exponent;
+  logic        add_special;
+  logic [31:0] add_special_value;
+
   assign large_window = swap ? {b_significand, 3'd0} : {a_significand, 3'd0};
   assign aligned      = swap ? a_aligned : b_aligned;
 
+  // Alignment register
+  if (LATENCY == 3) begin : g_align_register
+    always_ff @(posedge clk) begin
+      add_large         <= large_window;
+      add_aligned       <= aligned;
+      add_swap          <= swap;
+      add_a_sign        <= a[31];
+      add_b_sign        <= b[31];
+      add_exponent      <= swap ? b[30:23] : a[30:23];
+      add_special       <= special;
+      add_special_value <= special_value;
+    end
+  end else begin : g_align_direct
+    assign add_large         = large_window;
+    assign add_aligned       = aligned;
+    assign add_swap          = swap;
+    assign add_a_sign        = a[31];
+    assign add_b_sign        = b[31];
+    assign add_exponent      = swap ? b[30:23] : a[30:23];
+    assign add_special       = special;
+    assign add_special_value = special_value;
+  end
+
   // With equal exponents the difference can come out negative, so the reverse is formed too.
-  assign subtract = a[31] ^ b[31];
-  assign forward  = {1'b0, large_window} + {1'b0, aligned ^ {27{subtract}}} + {27'd0, subtract};
-  assign reverse  = aligned - large_window;
+  assign subtract = add_a_sign ^ add_b_sign;
+  assign forward  = {1'b0, add_large} + {1'b0, add_aligned ^ {27{subtract}}} + {27'd0, subtract};
+  assign reverse  = add_aligned - add_large;
   assign negative = subtract & ~forward[27];
 
   // Special results
   always_comb begin
     special       = 1'b1;
     special_value = QUIET_NAN;
-    if (a_nan | b_nan | (a_inf & b_inf & subtract)) begin
+    if (a_nan | b_nan | (a_inf & b_inf & (a[31] ^ b[31]))) begin
       special_value = QUIET_NAN;
     end else if (a_inf) begin
       special_value = {a[31], 8'hFF, 23'd0};
@@ -128,10 +164,10 @@ module fp32_add
     sum_reverse       <= reverse;
     sum_subtract      <= subtract;
     sum_negative      <= negative;
-    sum_sign          <= (swap ^ negative) ? b[31] : a[31];
-    sum_exponent      <= swap ? b[30:23] : a[30:23];
-    sum_special       <= special;
-    sum_special_value <= special_value;
+    sum_sign          <= (add_swap ^ negative) ? add_b_sign : add_a_sign;
+    sum_exponent      <= add_exponent;
+    sum_special       <= add_special;
+    sum_special_value <= add_special_value;
   end
 
   // ==========================================================================

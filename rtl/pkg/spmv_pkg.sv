@@ -18,9 +18,10 @@ package spmv_pkg;
   // ==========================================================================
   // FP32 pipeline latencies
   // ==========================================================================
-  localparam int FMA_C_DELAY    = 1;
-  localparam int FMA_LATENCY    = 4;
-  localparam int FP_ADD_LATENCY = 2;
+  localparam int FMA_C_DELAY      = 1;
+  localparam int FMA_LATENCY      = 4;
+  localparam int FP_ADD_LATENCY   = 2;
+  localparam int TREE_ADD_LATENCY = 3;
 
   // ==========================================================================
   // Element kinds, tag[15:13]

@@ -17,7 +17,7 @@ module adder_tree
   output logic [3:0]   total_tag
 );
 
-  localparam int DEPTH = 2 * FP_ADD_LATENCY;
+  localparam int DEPTH = 2 * TREE_ADD_LATENCY;
 
   logic         gated_clk;
   logic         gate_enable;
@@ -93,21 +93,27 @@ module adder_tree
   // ==========================================================================
   // Two adder levels
   // ==========================================================================
-  fp32_add u_add_low (
+  fp32_add #(
+    .LATENCY (TREE_ADD_LATENCY)
+  ) u_add_low (
     .clk (gated_clk),
     .a   (capture_data[31:0]),
     .b   (capture_data[63:32]),
     .y   (low_sum)
   );
 
-  fp32_add u_add_high (
+  fp32_add #(
+    .LATENCY (TREE_ADD_LATENCY)
+  ) u_add_high (
     .clk (gated_clk),
     .a   (capture_data[95:64]),
     .b   (capture_data[127:96]),
     .y   (high_sum)
   );
 
-  fp32_add u_add_total (
+  fp32_add #(
+    .LATENCY (TREE_ADD_LATENCY)
+  ) u_add_total (
     .clk (gated_clk),
     .a   (low_sum),
     .b   (high_sum),

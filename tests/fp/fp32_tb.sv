@@ -17,6 +17,7 @@ module fp32_tb;
   logic [31:0]  add_a;
   logic [31:0]  add_b;
   logic [31:0]  add_y;
+  logic [31:0]  tree_y;
   logic [223:0] vectors [MAX_VECTORS];
 
   fp32_fma u_fma (
@@ -32,6 +33,15 @@ module fp32_tb;
     .a   (add_a),
     .b   (add_b),
     .y   (add_y)
+  );
+
+  fp32_add #(
+    .LATENCY (TREE_ADD_LATENCY)
+  ) u_tree_add (
+    .clk (clk),
+    .a   (add_a),
+    .b   (add_b),
+    .y   (tree_y)
   );
 
   always begin
@@ -58,11 +68,15 @@ module fp32_tb;
     int    add_errors;
     int    fma_checked;
     int    add_checked;
+    int    tree_errors;
+    int    tree_checked;
 
-    fma_errors  = 0;
-    add_errors  = 0;
-    fma_checked = 0;
-    add_checked = 0;
+    fma_errors   = 0;
+    add_errors   = 0;
+    fma_checked  = 0;
+    add_checked  = 0;
+    tree_errors  = 0;
+    tree_checked = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=FILE");
     end
@@ -72,7 +86,7 @@ module fp32_tb;
     $readmemh(path, vectors, 0, count - 1);
 
     // Operands go in just after an edge, and each result is checked one edge after it is due.
-    for (int t = 0; t < count + FMA_LATENCY + FP_ADD_LATENCY + 1; t++) begin
+    for (int t = 0; t < count + FMA_LATENCY + TREE_ADD_LATENCY + 1; t++) begin
       @(posedge clk);
       #1;
 
@@ -100,6 +114,18 @@ module fp32_tb;
         end
       end
 
+      if (t >= TREE_ADD_LATENCY && t - TREE_ADD_LATENCY < count) begin
+        tree_checked++;
+        if (tree_y !== field(t - TREE_ADD_LATENCY, 6)) begin
+          tree_errors++;
+          if (tree_errors <= SHOW_LIMIT) begin
+            $display("TREE ADD MISMATCH %0d: a %h b %h got %h expected %h", t - TREE_ADD_LATENCY,
+                     field(t - TREE_ADD_LATENCY, 4), field(t - TREE_ADD_LATENCY, 5),
+                     tree_y, field(t - TREE_ADD_LATENCY, 6));
+          end
+        end
+      end
+
       fma_a = (t < count) ? field(t, 0) : 32'hx;
       fma_b = (t < count) ? field(t, 1) : 32'hx;
       fma_c = (t >= FMA_C_DELAY && t - FMA_C_DELAY < count) ? field(t - FMA_C_DELAY, 2) : 32'hx;
@@ -109,7 +135,9 @@ module fp32_tb;
 
     $display("fp32_fma: %0d checked, %0d mismatches", fma_checked, fma_errors);
     $display("fp32_add: %0d checked, %0d mismatches", add_checked, add_errors);
-    if (fma_errors != 0 || add_errors != 0 || fma_checked != count || add_checked != count) begin
+    $display("fp32_add, latency %0d: %0d checked, %0d mismatches", TREE_ADD_LATENCY, tree_checked, tree_errors);
+    if (fma_errors != 0 || add_errors != 0 || tree_errors != 0 ||
+        fma_checked != count || add_checked != count || tree_checked != count) begin
       $fatal(1, "FAIL");
     end
     $display("PASS");

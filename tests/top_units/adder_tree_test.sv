@@ -10,7 +10,7 @@ module adder_tree_test;
 
   `include "expected_values.svh"
 
-  localparam int LATENCY = 1 + 2 * FP_ADD_LATENCY;
+  localparam int LATENCY = 1 + 2 * TREE_ADD_LATENCY;
 
   logic         clk = 1'b0;
   logic         rst_n;
