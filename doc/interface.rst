@@ -220,7 +220,9 @@ resources has finished, with two exceptions:
    single closer slot. While it waits there, later X elements flow past it
    until ``count`` X elements have left the queue for the lanes, counted
    since the previous closer took its count (X elements that left before the
-   closer arrived count too). Later X elements then wait. The closer starts when
+   closer arrived count too). When more X elements than ``count`` have
+   already left, the closer takes only its count, and the rest count for
+   the next closer. Later X elements then wait. The closer starts when
    its counted X elements have finished in every lane. A DOT then runs on
    the lanes and banks, and X elements wait until it finishes. A FENCE hands
    its reply to the egress at once (a 4-bit count of owed replies) and

@@ -21,18 +21,27 @@ timing, physical design and test of the block.
 1 Levels and units
 ==================
 
-The design has two levels, given below.
+The design has two levels, given below with their planned sizes and the
+cell counts of the first synthesis (runs S1 and S2).
 
-=====  =============  ======  ===================================  =============
-Level  Module         Copies  Instances                            Planned cells
-=====  =============  ======  ===================================  =============
-top    ``spmv_core``  1       ``u_lane0`` to ``u_lane3``, banks    17,000 own
-lane   ``spmv_lane``  4       one hardened block, no parameters    20,000
-=====  =============  ======  ===================================  =============
+=====  =============  ======  ===================================  =============  ===================
+Level  Module         Copies  Instances                            Planned cells  Synthesized cells
+=====  =============  ======  ===================================  =============  ===================
+top    ``spmv_core``  1       ``u_lane0`` to ``u_lane3``, banks    35,000 own     34,877 own (run S1)
+lane   ``spmv_lane``  4       one hardened block, no parameters    20,000         20,045 (run S2)
+=====  =============  ======  ===================================  =============  ===================
+
+The top was first planned at 17,000 cells. Most of its cells are in the
+chain adder (9,210 cells, of which 1,024 flops hold the 16 tag slots) and
+the adder tree (7,083 cells, three FP32 adders), and its planned size was
+corrected to 35,000 cells after run S1. The top's cell limit in the
+sign-off configuration (34,000) still holds, because the size check allows
+1.5 times the limit.
 
 The package ``spmv_pkg`` holds the sizes, kind and opcode codes, and the FP
-latencies. The lane staging queue depth ``LANE_QUEUE_DEPTH`` is 16 and may
-be set from 8 to 32 after the first synthesis.
+latencies. The lane staging queue depth ``LANE_QUEUE_DEPTH`` is 32. The
+queue costs about 200 cells an entry (run S1), and 32 entries bring the
+lane nearest its planned 20,000 cells (run S2).
 
 1.1 Top units
 -------------
@@ -200,7 +209,8 @@ Cycle  Step
 6      a sum read issued now returns the new sum
 =====  ==========================================================
 
-The loop is 6 cycles against the limit of 7. ``FMA_LATENCY`` less
+The loop is 6 cycles against the limit of 7, and the loop run measures 6
+(``accumulate_loop_cycles``). ``FMA_LATENCY`` less
 ``FMA_C_DELAY`` (addend to result) must stay at most 3, which holds the
 loop and the DOT partials.
 
@@ -243,7 +253,8 @@ Cycle  Step
 5      ``chain_out`` port register drives the pins
 =====  ================================================================
 
-The hop is 5 cycles against the limit of 6. An upstream partial that
+The hop is 5 cycles against the limit of 6, and the chain run measures 5
+(``chain_hop_cycles``). An upstream partial that
 completes a pair has priority over a local total that completes one in the
 same cycle, and the local pair is added one cycle later.
 
@@ -330,7 +341,8 @@ SDC clock     Port        func        shift       Uncertainty
 ``ring_clk``  ring_clk    5.0 ns      10 ns       setup 35 ps, hold 8 ps
 ============  ==========  ==========  ==========  ====================
 
-Timing is closed at SS (0.63 V, 100 C) and FF with 5% OCV derates.
+Timing is closed at SS (0.63 V, 100 C) and FF with 5% OCV derates, and
+10% on the SRAM macros, whose views are typical only.
 
 4.2 Resets
 ----------
@@ -397,42 +409,58 @@ ring registers.
 5.1 Outline
 -----------
 
-The top-level region is a full-height band along the east edge, and the
-four lanes are stacked north to south west of it, each with its east edge
-facing the band. Each lane thus has the ingress, the vector banks and the
-adder tree across one short distance. The sizes are given below.
+The four lanes are stacked north to south along the west edge, in index
+order from ``u_lane0`` at the north, each with its east edge facing the
+top-level region. The region holds the channels between the lanes, the
+column of vector banks east of the lanes and the band logic east of the
+banks, so every lane has the ingress, the vector banks and the adder
+tree across one channel. The sizes of runs P3 (lane) and P5 (top) are
+given below.
 
-=============================  ==================  =====================================
-Region                         Size                Utilization (cells and macros)
-=============================  ==================  =====================================
-die                            192 x 258 um        
-lane (each)                    149 x 60 um         54%
-channels between lanes         149 x 6 um (3)      part of the top region
-top region (die less lanes)    13,776 um2          48%, 56% in revision B
-revision B strip               7.68 x 258 um       removed from the band
-=============================  ==================  =====================================
+=============================  ======================  ===============================
+Region                         Size                    Utilization (cells and macros)
+=============================  ======================  ===============================
+die                            206.496 x 264.6 um
+lane (each)                    148.824 x 60.48 um      53.4%
+channels between lanes         148.824 x 7.2 um (3)    part of the top region
+channel from lanes to banks    6.48 um wide            part of the top region
+top region (die less lanes)    18,635.3 um2            47.7%, about 54% in revision B
+revision B strip               8.26 x 264.6 um         removed from the band
+=============================  ======================  ===============================
 
-The sizes are derived as follows, with 0.14 um2 a cell, which allows for
-scan flops (SDFHx1 is 0.36 um2) and for growth from placement to routing.
+The floorplan scripts derive these sizes from the synthesized netlists
+after every flop has been replaced by its scan twin.
 
-- Die height. The three vector banks stand in one column, 3 x 84 = 252 um,
-  with 1.5 um at the north and south edges and between the banks, which
-  gives 258 um.
-- Lane height. Four lanes and three channels of 6 um fill the height, so a
-  lane is (258 - 18) / 4 = 60 um tall, and its channel stays under the
-  10 um limit.
-- Lane width. A lane holds 20,000 x 0.14 = 2,800 um2 of cells and
-  2,036 um2 of macros. At 54% it needs 8,957 um2, which is 149 um at 60 um
-  tall.
-- Die width. A 2 um west margin for the scan pins, the 149 um lane, the bank
-  column with 2 um halos (20.7 um), 12.6 um of top logic and the 7.68 um
-  strip give 192 um.
-- Top utilization. The top holds 17,000 x 0.14 = 2,380 um2 of cells and
-  4,213 um2 of vector banks in 49,536 - 4 x 8,940 = 13,776 um2, which is
-  48%. The revision B strip removes 1,981 um2 (an eighth of the region) and
-  raises it to 56%.
+- Lane height. 220 cell rows of 0.27 um and two rows of margin at each
+  edge give 60.48 um.
+- Lane width. The lane's cells (2,701.6 um2 in run P3) and four macros
+  (2,036.5 um2) at 54% over the 59.4 um core height need a core 147.744 um
+  wide on a grid of 8 sites, so the lane is 148.824 um wide.
+- Top area. The top's own cells (4,714.6 um2 in run P5) and the three
+  vector banks (4,213.4 um2) at 48% need 18,600.0 um2 of region. With the
+  four lanes (36,003.5 um2) the die needs 54,603.5 um2.
+- Die height. A height of 1.28 times the width gives
+  sqrt(1.28 x 54,603.5) = 264.4 um, which is 264.6 um once the core is
+  rounded up to a pair of rows. This is more than the bank column needs
+  (3 x 84 um and four gaps of 1.5 um, 258 um). The ratio is 1.28 rather
+  than 1.3 because at 1.3 the band logic west of the revision B strip
+  would narrow below the 20 um that the north and south pins need (19.96 um
+  in run P4's trial of that ratio).
+- Channels. The four lanes and three equal channels fill the core height
+  of 263.52 um, so a channel is (263.52 - 4 x 60.48) / 3 = 7.2 um. With
+  the lanes on the 0.048 um pitch of M4 the channels are 7.2, 7.2 and
+  7.152 um from north to south, within the 10 um limit.
+- Die width. 54,603.5 / 264.6 = 206.4 um, rounded up to 8 sites, gives
+  206.496 um.
+- Band logic. West to east the die holds a 2.592 um margin, the lane, the
+  6.48 um channel and the 16.72 um bank column with its 2 um halo, which
+  leaves 29.88 um of band logic. The revision B strip takes 8.26 um of
+  it and leaves 21.62 um.
 
-These sizes are set again from the first synthesis and placement.
+After placement in run P5 the top region holds 8,897.2 um2 of cells and
+banks, which is 47.7% (48.4% with the tap cells). Revision B removes
+2,185.6 um2 of the region (about an eighth) and raises this to about
+54.1%.
 
 5.2 Macro placement
 -------------------
@@ -441,31 +469,43 @@ Every macro stands upright (R0, R180, MX or MY). The FinFET kit allows no
 90-degree rotation, so no macro is turned. The macro pins are on one
 vertical edge on M4 (the west edge in R0), and every macro is placed with
 its pins facing the logic that uses them, never the back of another macro.
-The macros block M1 to M4 only, so signals cross them on M5 to M7.
+The macros block M1 to M4 only, so signals cross them on M5 to M7. Every
+macro and lane keeps a 2 um halo in which the rows are cut.
 
-In each lane the four macros stand in columns, centred in the 60 um height
-(9 um above and below the 42 um macros). The lane macros are placed as
-below, west to east.
+A 42 um macro leaves no room for a second row in a 60 um lane, so the four
+lane macros stand in one row along the lane's north edge, with their tops
+at the core's north edge. They are placed as below, west to east, with the
+positions of run P3.
 
-=================  ===========  =========================================
-Instance           Orientation  Pins face
-=================  ===========  =========================================
-``u_nz_bank0``     MY           east, the walk logic
-``u_nz_bank1``     R0           west, the walk logic
-``u_sum_bank``     MY           east, the hazard, FMA and sum write logic
-``u_col_table``    MY           east, the staging queue and column lookup
-=================  ===========  =========================================
+=================  ===========  ==========  =========================================
+Instance           Orientation  x (um)      Pins face
+=================  ===========  ==========  =========================================
+``u_nz_bank0``     MY           0.54        east, the walk logic
+``u_nz_bank1``     R0           31.266      west, the walk logic
+``u_col_table``    MY           52.002      east, the lookup, hazard and FMA logic
+``u_sum_bank``     R0           113.94      west, the lookup, hazard and FMA logic
+=================  ===========  ==========  =========================================
 
-The two nonzero banks face each other across the walk, whose read mux
-picks bank n[0]. ``u_nz_bank0`` stands 5 um from the lane's west edge, so
-the scan pins reach the cells around it. The staging queue and the port
-registers sit at the east edge by the lane pins.
+The two nonzero banks face each other across a 14 um channel that holds
+the walk, whose read mux picks bank n[0]. The column table stands 4 um
+behind the second nonzero bank, and it faces the sum bank across the
+column lookup, hazard check and FMA, which need at least 20 um (53.6 um
+in run P3). The east 26 um of the lane hold the staging queue and the
+port registers beside the lane pins.
 
-The three vector banks stand in one column at the west side of the band,
-in MY, with their pins facing east to the band's logic. The lane pins
-cross the bank column on M5 and M6. The ingress and egress sit at the
-middle of the east edge, and the chain adder and ring node under the north
-pins.
+At the top the lanes stand in R0, 2.592 um from the west edge, so no rows
+are left west of them and that margin carries only the scan wires. Each
+lane stands on the M4 pitch, so that its pins sit on the top's tracks. The
+three vector banks stand in one column 6.48 um east of the lanes, x at the
+north and r and p below it, spread over the core height. They are in MY,
+so their pins face east to the band logic. Every bank word feeds all four
+lanes, so no bank order is shorter than another. The channel between the
+lanes and the banks leaves 2.5 um of rows for the registers and buffers
+that meet the lane pins. The lane pins cross the bank column on M5 and
+M6. In run P5 the placer put the ingress beside the element pins at the
+middle of the east edge, the chain adder under the north pins, the egress
+in the south-east of the band and the ring node near the middle of the
+east edge.
 
 5.3 Pins and revision B
 -----------------------
@@ -473,44 +513,85 @@ pins.
 The router ports are on the east edge, the clocks, resets, ``chain_in``
 and ``ring_in`` on the north edge, ``chain_out`` and ``ring_out`` on the
 south edge, and scan on the west edge. The lane ``scan_*`` pins stand on
-the lane's west edge facing the die's west pins, and every other lane pin
-on its east edge facing the band.
+the lane's west edge below ``u_nz_bank0``, facing the die's west pins, and
+every other lane pin on its east edge facing the band, grouped by
+interface from north to south with ``clk`` at mid-height. The top pins are
+placed as below, with the positions of run P5.
 
-Revision B gives the router a strip of 4% of the width (7.68 um) off the
-east edge, wholly inside the band. The netlist and the lanes stay
-unchanged, and the top is placed and routed again against the same
-targets. North and south pins therefore stand between x = 151 um (the
-lanes' east edges) and x = 184.3 um (the strip), and west pins keep clear of
-it by construction. East pins keep their order and their offsets along the
-moved edge. A signal on M7 over a lane cannot turn east, because M7 is
-vertical and M8 carries power only, so no north or south pin stands over a
-lane, and the top's own scan nets reach the band through the channels
-between lanes.
+=====  =====  ==================================================  ====================================
+Edge   Layer  Pins, in order                                      Position
+=====  =====  ==================================================  ====================================
+north  M5     ``ring_in_valid``, ``ring_in_data``, ``ring_clk``,  50 slots of 0.384 um, west to east,
+              ``ring_rst_n``, ``clk``, ``rst_n``,                 from x = 177.8 to 196.6 um
+              ``chain_in_valid``, ``chain_in_tag``,
+              ``chain_in_data``
+south  M5     ``ring_out_valid``, ``ring_out_data``,              each in the slot of the input of
+              ``chain_out_valid``, ``chain_out_tag``,             the same name (four slots stay
+              ``chain_out_data``                                  empty)
+east   M4     ``elem_in_valid``, ``elem_in_data``,                north to south, 0.576 um apart,
+              ``elem_in_credit``, ``elem_out_credit``,            centred on mid-height
+              ``elem_out_valid``, ``elem_out_data``               (y = 160.8 to 103.8 um)
+west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``               level with the lane scan pins
+                                                                  that they are wired to
+west   M4     ``scan_in[19:16]``, ``scan_out[19:16]``,            in the channels between lanes,
+              ``scan_in[20]``, ``scan_out[20]``, ``scan_en``      0.384 um apart
+=====  =====  ==================================================  ====================================
+
+Each output on the south edge stands right under the input of the same
+name on the north edge, so it meets the tile below (``chain_out_data[5]``
+under ``chain_in_data[5]``). The input group of the east edge stands north
+of mid-height and the output group south of it. The top's own chains reach
+the band through the channels between lanes. Chains 19 and 18 use the
+north channel, chain 20 and ``scan_en``, which feeds all four lanes, the
+middle one, and chains 17 and 16 the south one, each beside its band of
+flops (section 8).
+
+Revision B gives the router a strip of 4% of the width (8.26 um, from
+x = 198.236 um) off the east edge, wholly inside the band logic. The
+netlist and the lanes stay unchanged, and the top is placed and routed
+again against the same targets. North and south pins therefore stand
+between the bank column's halo and the strip, at least 1 um clear of
+each, and west pins keep clear of it by construction. East pins keep their
+order, and their offsets from the south edge depend on the die height
+alone, so they move with the edge. A signal on M7 over a lane cannot turn
+east, because M7 is vertical and M8 carries power only, so no north or
+south pin stands over a lane, and the top's own scan nets reach the band
+through the channels between lanes.
 
 5.4 Layers
 ----------
 
-Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+Lanes route on M1 to M6 (signals M2 to M6, clocks M4 to M6) and the top
+on M1 to M7 (signals M2 to M7, clocks M4 to M7). M8 and M9 carry power
 only.
 
 6 Power grid
 ============
 
-The lane grid has M1 and M2 rails on the cell rows, vertical M5 stripes and
-horizontal M6 straps, and the M6 straps are the lane's supply pins. The top
-has the same rails and stripes in the band and the channels, vertical M7
-stripes over the whole die that land on the lanes' M6 straps, and a mesh of
-horizontal M8 and vertical M9 stripes. Each macro is connected through its
-M4 supply pins to the M5 stripes over it.
+The lane grid has M1 and M2 rails on the cell rows and vertical M5 and
+horizontal M6 straps on a 5.4 um pitch, and the M6 straps run to the
+lane's edges as its supply pins. The top has the same rails and M5 and
+M6 straps in its region, vertical M7 straps (0.544 um wide, 10.8 um
+pitch) over the whole die that land on the lanes' M6 straps, and a mesh
+of horizontal M8 and vertical M9 straps. Each macro is connected through
+its M4 supply rails to the M5 straps over it.
 
-The mesh is fed from a bump array on M9, with VDD and VSS bumps alternating
-on a 50 um square pitch. Centred on the die, the array has 4 columns
-(x = 21, 71, 121 and 171 um) and 5 rows (y = 29, 79, 129, 179 and
-229 um), which is 20 bumps, 10 for each net. Every point of the die is
-within 77 um of a bump of each net, and every bump stays clear of the
-revision B strip. The macros alone draw 46 mW (4 x 8.5 mW in the lanes and
-12 mW at the top), which is 66 mA at 0.7 V or 6.6 mA a VDD bump, and the
-standard-cell power of the workload run adds to it.
+The mesh is fed from a bump array on M9, with VDD and VSS bumps
+alternating on a 50 um square pitch. The mesh straps are 1.6 um wide on a
+10 um pitch, with one VDD and one VSS strap 5 um apart centred on every
+bump row (M8) and column (M9). The array is centred on the outline that
+revision B leaves (the west 96% of the width), so the same bumps serve
+both revisions and none lies over the strip. In run P5 it has 4 columns
+(x = 24.12, 74.12, 124.12 and 174.12 um) and 5 rows (y = 32.3, 82.3,
+132.3, 182.3 and 232.3 um), which is 20 bumps, 10 for each net, with a
+VDD bump at the south-west corner. Every point of the die is within 89 um
+of a VDD bump and 81 um of a VSS bump. Each bump feeds the mesh through
+the M9 straps of its net under its 16 um pad, at three points 6 um apart
+along each strap, which gives 60 feed points for each net. The power grid
+stage writes them for the sign-off configuration. The macros alone draw an
+estimated 46 mW (4 x 8.5 mW in the lanes and 12 mW at the top), which is
+66 mA at 0.7 V or 6.6 mA a VDD bump, and the standard-cell power of the
+workload run adds to it.
 
 The static IR drop limit is 3% a rail. The lane is analysed with ideal
 supplies at its M6 pins and the top with the lanes' pins as loads, and the
@@ -563,15 +644,16 @@ must stay under 15% of the workload figure.
 =================
 
 Scan is full, with mux-D scan flops, and each chain belongs to one clock
-domain. The chains are listed below.
+domain. The chains are listed below with their lengths in runs P3 (lane)
+and P5 (top).
 
 =========  ==========================  ==========  =========================
-Chains     Domain                      Count       Length
+Chains     Domain                      Count       Length (flops)
 =========  ==========================  ==========  =========================
-0 to 15    lane K holds chains 4K to   4 a lane    about 1,000 at most
+0 to 15    lane K holds chains 4K to   4 a lane    703, 703, 703 and 700
            4K+3, core
-16 to 19   top, core                   4           about 1,000 at most
-20         top, ring                   1           ring node flops
+16 to 19   top, core                   4           1,336 each
+20         top, ring                   1           111
 =========  ==========================  ==========  =========================
 
 The lane chains are wired straight to the top pins
@@ -579,10 +661,24 @@ The lane chains are wired straight to the top pins
 the RTL the top's own ``scan_out[20:16]`` and the lanes' ``scan_out`` are
 tied low until scan insertion. ``scan_en`` goes from its pin, buffered but
 never registered, to every scan enable and to the test enable of every
-clock gate, so an idle lane shifts. No chain ends on the first stage of a
-synchronizer, so ``scan_out`` never shows a value captured from an
-asynchronous input. At the 10 ns shift clock a chain of 1,000 flops loads in
-10 us.
+clock gate, so an idle lane shifts.
+
+The floorplan stage replaces every flop by the SDFH or SDFL of the same
+drive and flavour, and the chains are stitched by location after global
+placement. In the lane each chain takes a band of rows, counted from the
+south, and runs east through the north half of its band and back west
+through the south half, so it starts and ends near the west scan pins. At
+the top the core flops are cut into four bands of rows from the north, one
+for each of chains 19 to 16 in the order of their pins, and the ring flops
+form chain 20. Each chain leaves its pins' channel along the west half of
+its band and comes back along the east half, in strips of eight rows. No
+chain ends on the first stage of a synchronizer, which the stitching moves
+back from the end, so ``scan_out`` never shows a value captured from an
+asynchronous input.
+
+The top's core chains are longer than the 1,000 flops of the plan, because
+the top holds about twice its planned cells (5,344 core flops in run P5).
+At the 10 ns shift clock a chain of 1,336 flops loads in 13.4 us.
 
 9 Throughput
 ============
@@ -603,7 +699,9 @@ total                                            525
 
 This gives 1,800 / 525 = 3.4 nonzeros a cycle against the limit of 3.2.
 The workload run measures it over four back-to-back passes (section 12 of
-Beaune-SPMV Interface gives the figures' definitions).
+Beaune-SPMV Interface gives the figures' definitions). It counts 7,200
+nonzeros in 2,008 cycles, which is 3.59 nonzeros a cycle, or about 502
+cycles a pass.
 
 10 Budgets
 ==========
@@ -650,10 +748,11 @@ inside and 55% outside in both directions, which gives a budget of
 and ``rst_n`` 0.529 ns inside the lane for the root gate's setup, the
 insertion delay below the gate (the gate's clock arrives that much ahead
 of the lane's registers) and the fan-out of ``rst_n`` to every lane flop.
-In the shift mode the functional lane ports keep the split (5.5 ns
-outside). The lane scan pins face the die's west pins across a few
-microns, and they take the same 40% as the top's scan pins (4.0 ns in
-shift, 0.470 ns in func).
+In the shift mode the functional lane ports reach only port registers
+whose scan muxes select the scan input, so they take 40% of the period
+(4.0 ns), as the top's ports do. The lane scan pins face the die's west
+pins across a few microns and take the same 4.0 ns in shift. In the func
+mode they carry no data and keep the functional split (0.647 ns).
 
 10.4 IR drop and bumps
 ----------------------
@@ -666,38 +765,77 @@ section 6.
 
 A self-checking testbench drives the top ports from case files written by
 the reference model and compares every element, chain result and ring frame
-bit for bit. Its runs are listed below.
+bit for bit. Its runs and the data that each one checks are listed below.
 
 ===========  ====================================================================
 Run          Covers
 ===========  ====================================================================
-workload     sustained workload, spmv_nonzeros and spmv_cycles
-loop         accumulate loop figure, hazard stalls, two rows of one sum word,
-             empty columns, a pass whose last column is empty in one lane
-chain        chain hop figure, chain head, partial before local total, tag
-             reuse, partial arriving while the tile is idle
-cg           one conjugate-gradient iteration with every pass, SEND and VRD
-limits       loads at and over capacity, unused kinds, opcodes and fields,
-             FP32 special values
-order        the meeting cases of Beaune-SPMV Interface, section 5.2
-loopback     the tile's own SEND looped back as X elements through a 2-entry
-             buffer, then FENCE
-idle         more isolated VRDs than router slots, X elements with gaps,
-             a chain partial after idle
-core_reset   core reset alone in mid-traffic and at minimum width, credits
-             after the reset, a reset between two ring edges
-ring_reset   ring reset alone in mid-traffic, after odd and even numbers of
-             ring writes
-ring         ring frames of every kind, status read and clear
+workload     1,800 random nonzeros, CLEAR, FENCE 0, four passes of 256 X
+             elements and FENCE 1024 (spmv_nonzeros and spmv_cycles), then
+             rounding sweeps and FP32 special values through AXPY, SCALE and
+             DOT, VRD of q behind an X of its row, X elements behind a DOT,
+             LOAD of a second block, a core reset in the middle of a DOT and
+             513 nonzeros into each lane (overflow). It is the lane
+             partition's only run.
+loop         accumulate loop figure from 64 X elements on one row against 64
+             on distinct rows, hazard stalls 1 to 8 nonzeros apart, both rows
+             of a sum word, empty columns, passes whose last column is empty
+             in lane 2 and in lane 0
+chain        chain hop figure with the local total present, partial before
+             the total, partial into an idle tile, several slots held at
+             once, local and upstream reuse, chain head and back
+cg           VWR of x, r and p, SpMV with DOT p.q ahead of its last 16 X
+             elements, AXPY x, AXPY r with clear, r.r, SCALE and AXPY p, the
+             next SpMV, VRD of x, r, p and q, SEND p
+limits       512 nonzeros in every lane and five over capacity, a 512-long
+             column, LOAD and refill, FP32 special values, unused kinds,
+             opcodes and field values, an element without a credit
+order        the meeting cases of Beaune-SPMV Interface, section 5.2 (CLEAR
+             then X at once, X behind AXPY and SCALE of q, VRD of q behind an
+             X of its row, DOT and FENCE ahead of their last X elements, COL
+             for a queued column, NZ behind a walk, back-to-back VWR, VRD
+             after VWR and after a pass)
+loopback     the tile's own SEND of p looped back through a 2-entry router
+             buffer as 1,024 X elements, then FENCE 1024 and VRD of q
+idle         X elements 60 cycles apart, 16 isolated VRDs, 14 VRDs while the
+             router holds its credits, a partial into an idle tile, a ring
+             read while idle
+core_reset   reset while the router holds six elements, an X in the first
+             cycle after reset, reset in mid-traffic, 4-cycle pulses with the
+             router released a cycle early and late, a pulse between two ring
+             edges with CONTROL resent
+ring_reset   ring reset beside core traffic, frames right after the reset, a
+             frame cut by the reset, ring and core resets after odd and even
+             numbers of CONTROL writes
+ring         every register read and written, unmapped addresses, forwarding
+             with hop decrement, response pass-through, broadcast, gaps
+             between bytes, status read and clear
 ===========  ====================================================================
 
-Each run replays the case folder of its name, written by the model with
-its generator. ``stim.hex`` holds one 64-bit word a line with the operation
-in bits [63:60]. ``out.hex``, ``chain.hex`` and ``ring.hex`` hold the
-expected element out words (48 bits), chain results ({tag, data}, 36 bits)
-and ring frames (32 bits) in order, and ``counts.hex`` holds their three
-counts (an empty file holds one line ``0``). The operations are listed
-below.
+In every run the testbench also checks the following at the ports.
+
+- No output is valid and no ``elem_in_credit`` is returned while the core
+  is in reset, and ``ring_out_valid`` stays low during a ring reset.
+- After a core reset, ``elem_in_credit`` is low in cycles 0 to 3 and high
+  in cycles 4 to 11.
+- Once reset has acted, no control output is unknown, nor the data of a
+  valid output.
+- The router model never holds more than 8 ``elem_in`` credits, receives
+  no element without a credit, and holds all 8 credits at the end of the
+  run.
+- A ring frame leaves as four consecutive bytes unless a ring reset cuts
+  it.
+- The figure limits of section 12 of Beaune-SPMV Interface hold in the
+  workload, loop and chain runs.
+
+Each wait times out after 100,000 cycles and a run after 1,000,000, and a
+time-out fails the run. Each run replays the case folder of its name,
+written by the model with its generator. ``stim.hex`` holds one 64-bit
+word a line with the operation in bits [63:60]. ``out.hex``,
+``chain.hex`` and ``ring.hex`` hold the expected element out words
+(48 bits), chain results ({tag, data}, 36 bits) and ring frames (32 bits)
+in order, and ``counts.hex`` holds their three counts (an empty file holds
+one line ``0``). The operations are listed below.
 
 ==  ============  ===========================================================
 Op  Name          Payload and action
@@ -706,23 +844,31 @@ Op  Name          Payload and action
 1   ELEM          [47:0] element, sent on element in when a credit is held
 2   WAIT_OUT      [15:0] n, wait until n elements have left on element out
 3   CHAIN         [35:32] tag, [31:0] data, ``chain_in`` for one cycle
-4   RING          [31:0] frame bytes 0 to 3 in [7:0] to [31:24]
+4   RING          [31:0] frame bytes 0 to 3 in [7:0] to [31:24], [39:32]
+                  idle ring cycles between bytes, [42:40] bytes sent
+                  (0 means 4)
 5   IDLE          [31:0] cycles
 6   WAIT_CHAIN    [15:0] n chain results
 7   WAIT_RING     [15:0] n ring frames
-8   CORE_RESET    [15:0] core cycles low, [31:16] extra phase offset in ps
-9   RING_RESET    [15:0] ring cycles low
+8   CORE_RESET    [15:0] core cycles low, [31:16] extra phase offset in ps,
+                  [32] start after a ring edge, [39:36] router reset
+                  release skew in cycles (signed)
+9   RING_RESET    [15:0] ring cycles low, [31:16] offset in ps, [40] run
+                  beside the following operations
 10  CREDIT_MODE   [3:0] router buffer slots (default 8), [8] hold credits,
                   [9] release
 11  LOOPBACK      [3:0] buffer entries (0 off), element out fed back to
                   element in as X elements of column index[7:0]
-12  MARK          [15:0] id, prints the id and the cycle for a figure
+12  MARK          [15:0] id, prints the id and the cycle for a figure,
+                  [31:16] X count for the accumulate loop figure
 13  CHECK_IDLE    no output valid for the next 50 cycles
+14  ELEM_RAW      [47:0] element sent at once without a credit
+15  CHAIN_TIMED   as CHAIN, and its hop gives the chain hop figure
 ==  ============  ===========================================================
 
-Operations 8 to 13 act on the testbench alone, and it may add its own from
-14 on. The runs together take under 40 s in Verilator, and each is one
-entry of the testbench's plusargs (``+test=NAME``).
+Operations 8 to 15 act on the testbench alone. The runs together take
+under 40 s in Verilator, and each is one entry of the testbench's plusargs
+(``+test=NAME``). All 11 runs pass on the RTL with a queue depth of 32.
 
 Besides the testbench, a scan shift simulation runs through every chain and
 a short four-state simulation checks that no control output is unknown

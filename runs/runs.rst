@@ -18,7 +18,10 @@ S2     spmv_lane    synthesis, depth  n/a          n/a       n/a     n/a       n
 P1     spmv_lane    placement         +0.024       0         n/a     n/a       n/a  16,130  core 134.6 x 60.5
 P2     spmv_core    placement         +0.017       0         n/a     n/a       n/a  33,919  die 197.0 x 259.2
 P3     spmv_lane    placement         +0.037       0         n/a     n/a       n/a  19,104  core 148.8 x 60.5
+P4     spmv_core    placement         -0.071       -0.338    n/a     n/a       n/a  34,959  die 206.5 x 264.1
+P5     spmv_core    placement         +0.017       0         n/a     n/a       n/a  34,549  die 206.5 x 264.6
 =====  ===========  ================  ===========  ========  ======  ========  ===  ======  ===================
 
 The records are in this folder: s1_first_synthesis.rst (S1 and S2),
-p1_lane_placement.rst, p2_core_placement.rst and p3_lane_depth.rst.
+p1_lane_placement.rst, p2_core_placement.rst, p3_lane_depth.rst,
+p4_core_outline.rst and p5_tree_adders.rst.
