@@ -12,7 +12,18 @@ module fp32_mul24 (
 
   // Rows left after each 3:2 level of the Wallace tree
   localparam int LEVELS = 7;
-  localparam int ROWS [LEVELS+1] = '{24, 16, 11, 8, 6, 4, 3, 2};
+  function automatic int rows_left(int level);
+    case (level)
+      0:       return 24;
+      1:       return 16;
+      2:       return 11;
+      3:       return 8;
+      4:       return 6;
+      5:       return 4;
+      6:       return 3;
+      default: return 2;
+    endcase
+  endfunction
 
   // Partial products
   logic [47:0] partial [24];
@@ -23,11 +34,11 @@ module fp32_mul24 (
 
   // Carry-save reduction
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int GROUPS = ROWS[level] / 3;
-    localparam int REST   = ROWS[level] % 3;
+    localparam int GROUPS = rows_left(level) / 3;
+    localparam int REST   = rows_left(level) % 3;
 
-    logic [47:0] source [ROWS[level]];
-    logic [47:0] rows   [ROWS[level+1]];
+    logic [47:0] source [rows_left(level)];
+    logic [47:0] rows   [rows_left(level+1)];
 
     if (level == 0) begin : g_first
       assign source = partial;
