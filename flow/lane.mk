@@ -15,8 +15,9 @@ LANE_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# The views come from the placed database until the lane is routed.
-LANE_VIEW_SOURCE ?= 4_place
+# The views come from the final database. LANE_VIEW_SOURCE=4_place gives
+# early views from the placed lane.
+LANE_VIEW_SOURCE ?= 6_final
 LANE_VIEWS := $(LANE)/views/spmv_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/spmv_lane_$(corner).lib)
 
 LANE_ENV = SPMV_BUILD=$(LANE) SPMV_FLOW=$(PROJECT)/flow SPMV_DESIGN=spmv_lane \
@@ -33,7 +34,12 @@ LANE_FLOORPLAN_KEY := $(call stage_key,flow/pnr/libraries.tcl flow/pnr/lane_floo
 LANE_PDN_KEY := $(call stage_key,flow/pnr/lane_pdn.tcl,$(LANE_FLOORPLAN_KEY))
 LANE_PLACE_KEY := $(call stage_key,flow/pnr/place.tcl flow/pnr/scan_stitch.tcl flow/pnr/report_placed.tcl \
   flow/sdc/spmv_lane.func.sdc,$(LANE_PDN_KEY))
-LANE_VIEWS_KEY := $(call stage_key,flow/pnr/views.tcl flow/sdc/spmv_lane.func.sdc,$(LANE_PLACE_KEY) $(LANE_VIEW_SOURCE))
+LANE_CTS_KEY := $(call stage_key,flow/pnr/lane_corners.tcl flow/pnr/lane_cts.tcl flow/pnr/lane_report.tcl \
+  flow/sdc/spmv_lane.func.sdc,$(LANE_PLACE_KEY))
+LANE_ROUTE_KEY := $(call stage_key,flow/pnr/lane_route.tcl,$(LANE_CTS_KEY))
+LANE_ECO_KEY := $(call stage_key,flow/pnr/lane_eco.tcl,$(LANE_ROUTE_KEY))
+LANE_FINAL_KEY := $(call stage_key,flow/pnr/lane_finish.tcl,$(LANE_ECO_KEY))
+LANE_VIEWS_KEY := $(call stage_key,flow/pnr/views.tcl flow/sdc/spmv_lane.func.sdc,$(LANE_FINAL_KEY) $(LANE_VIEW_SOURCE))
 LANE_CI_KEY := $(call stage_key,flow/pnr/ci_constraints.tcl flow/pnr/ci_place.tcl flow/pnr/scan_stitch.tcl \
   flow/pnr/report_placed.tcl \
   flow/sdc/spmv_lane.func.sdc flow/sdc/spmv_lane.shift.sdc,$(LANE_PDN_KEY))
@@ -42,6 +48,10 @@ $(eval $(call key_file,$(LANE)/keys/synth,$(LANE_SYNTH_KEY)))
 $(eval $(call key_file,$(LANE)/keys/floorplan,$(LANE_FLOORPLAN_KEY)))
 $(eval $(call key_file,$(LANE)/keys/pdn,$(LANE_PDN_KEY)))
 $(eval $(call key_file,$(LANE)/keys/place,$(LANE_PLACE_KEY)))
+$(eval $(call key_file,$(LANE)/keys/cts,$(LANE_CTS_KEY)))
+$(eval $(call key_file,$(LANE)/keys/route,$(LANE_ROUTE_KEY)))
+$(eval $(call key_file,$(LANE)/keys/eco,$(LANE_ECO_KEY)))
+$(eval $(call key_file,$(LANE)/keys/final,$(LANE_FINAL_KEY)))
 $(eval $(call key_file,$(LANE)/keys/views,$(LANE_VIEWS_KEY)))
 $(eval $(call key_file,$(LANE)/keys/ci,$(LANE_CI_KEY)))
 
@@ -49,11 +59,16 @@ $(eval $(call key_file,$(LANE)/keys/ci,$(LANE_CI_KEY)))
 # Stages
 # ============================================================================
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-views lane-check lane-ci lane-early
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-views \
+        lane-check lane-ci lane-early
 lane-synth:     $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn:       $(LANE)/3_pdn.odb
 lane-place:     $(LANE)/4_place.odb
+lane-cts:       $(LANE)/5_cts.odb
+lane-route:     $(LANE)/6_route.odb
+lane-eco:       $(LANE)/6_eco.odb
+lane-final:     $(LANE)/6_final.gds
 lane-views:     $(LANE_VIEWS)
 
 # Synthesis
@@ -80,6 +95,25 @@ $(LANE)/3_pdn.odb: $(LANE)/keys/pdn | $(LANE)/2_floorplan.odb
 $(LANE)/4_place.odb: $(LANE)/keys/place | $(LANE)/3_pdn.odb
 	$(call run_openroad,$(LANE_ENV),flow/pnr/place.tcl,$(LANE)/logs/4_place.log)
 	@grep '^placed:' $(LANE)/logs/4_place.log
+
+# Clock tree and repair at SS and FF
+$(LANE)/5_cts.odb: $(LANE)/keys/cts | $(LANE)/4_place.odb
+	$(call run_openroad,$(LANE_ENV),flow/pnr/lane_cts.tcl,$(LANE)/logs/5_cts.log)
+	@grep '^5_cts:' $(LANE)/logs/5_cts.log
+
+# Global and detailed routing
+$(LANE)/6_route.odb: $(LANE)/keys/route | $(LANE)/5_cts.odb
+	$(call run_openroad,$(LANE_ENV),flow/pnr/lane_route.tcl,$(LANE)/logs/6_route.log)
+	@grep '^6_route:' $(LANE)/logs/6_route.log
+
+# Last timing repair on extracted parasitics
+$(LANE)/6_eco.odb: $(LANE)/keys/eco | $(LANE)/6_route.odb
+	$(call run_openroad,$(LANE_ENV),flow/pnr/lane_eco.tcl,$(LANE)/logs/6_eco.log)
+	@grep '^6_eco:' $(LANE)/logs/6_eco.log
+
+# Fill, final database and GDS
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.gds &: $(LANE)/keys/final | $(LANE)/6_eco.odb
+	$(call run_openroad,$(LANE_ENV),flow/pnr/lane_finish.tcl,$(LANE)/logs/6_final.log)
 
 # Abstract views, one session a corner
 $(LANE_VIEWS) &: $(LANE)/keys/views | $(LANE)/$(LANE_VIEW_SOURCE).odb
