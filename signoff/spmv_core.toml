@@ -3,13 +3,18 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/spmv_core.limits.toml"
+# The bump feed points follow the outline. The power grid stage writes them
+# beside its database, and the committed copy must equal that file.
+include = ["signoff/spmv_core.limits.toml", "signoff/spmv_core.power.toml"]
 design  = "designs/spmv_core.json"
+
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/flow/spmv_core/1_synth.v"
-odb   = "build/flow/spmv_core/6_final.odb"
-gds   = "build/flow/spmv_core/6_final.gds"
+odb   = "build/flow/spmv_core_pnr/$stage.odb"
+gds   = "build/flow/spmv_core_pnr/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -93,3 +98,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops and the chains are stitched after synthesis"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+[[rebuilt]]
+committed = "signoff/spmv_core.power.toml"
+built     = "build/flow/spmv_core_pnr/power_sources.toml"
