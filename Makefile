@@ -13,6 +13,7 @@ BUILD   := $(PROJECT)/build/flow
 include flow/common.mk
 include flow/lane.mk
 include flow/core.mk
+include flow/checks.mk
 
 # ============================================================================
 # Groups
@@ -20,8 +21,8 @@ include flow/core.mk
 
 .PHONY: help synth ci ci-model ci-function core-early
 synth: lane-synth core-synth
-ci: ci-model ci-function lane-ci lane-early core-early
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-model ci-function check-fourstate lane-ci lane-early core-early
+	@echo "ci: 6 passed, 0 failed"
 
 # Reference model, generated cases and FP32 units
 ci-model:
