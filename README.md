@@ -13,9 +13,11 @@ its own clock.
 ## Status
 
 The design is not signed off. Both levels are placed at full size at 850 MHz on the designed
-floorplan, with scan flops and clock gates in, and meet setup at SS with an ideal clock. Clock
-trees, routing, GDS and a whole `signoff` run of each level are not complete, so the layout,
-timing, power and deck checks have not passed. Open items stand in `signoff/pending`.
+floorplan, with scan flops and clock gates in, and meet setup at SS with an ideal clock. The lane
+has a clock tree and a detailed route with no router violation (run R1), 11 ps short of setup at
+SS and 7 ps short of hold at FF before its ECO stage. The top's clock tree and routing, GDS and
+a whole `signoff` run of each level are not complete, so the layout, timing, power and deck
+checks have not passed. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ typical-only SRAM views, so they are estimates.
 | Accumulate loop | at most 7 cycles | 6 | bench, loop |
 | Chain hop | at most 6 cycles | 5 | bench, chain |
 | Core clock at SS 0.63 V 100 C, setup | 1.176 ns, 35 ps uncertainty | lane WNS +0.037 ns, top WNS +0.017 ns (placed) | P3, P5 |
-| Hold at SS and FF | 8 ps uncertainty | not measured | |
+| Hold at SS and FF | 8 ps uncertainty | lane -0.007 ns at FF, 5 endpoints, after detailed routing; top not routed | R1 |
 | SLVT share | at most 35% of cells | lane 27.2%, top 23.7% (placed) | P3, P5 |
 | Lane utilization | 54% | 53.4% | P3 |
 | Top-level region utilization | 48% | 47.7% | P5 |
