@@ -134,11 +134,12 @@ detailed_placement
 # ============================================================================
 
 # The port budgets count from the registers' mean arrival, so the SDC is
-# read again now that the tree exists.
+# read again now that the tree exists. The wires are estimated first,
+# because the SDC picks its reference register by the arrivals it sees.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 
 set stage 5_1_tree
 source $::env(SPMV_FLOW)/pnr/lane_report.tcl

@@ -8,6 +8,12 @@ set design $::env(SPMV_DESIGN)
 source $::env(SPMV_FLOW)/pnr/lane_corners.tcl
 read_db $build/6_route.odb
 
+# The routing stage extracted the lane after writing it, with the same
+# rules as sign-off. The parasitics come before the SDC, which picks its
+# reference register by the arrivals it sees, as sign-off reads them.
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SPMV_FLOW)/sdc/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -48,14 +54,10 @@ proc net_pins {block} {
 # Timing on the routed lane
 # ============================================================================
 
-# The routing stage extracted the lane after writing it, with the same
-# rules as sign-off. A round runs on any setup, slew or capacitance miss, or
-# on hold under 5 ps beyond the SDC's uncertainty at SS or FF, the margin of
-# the earlier stages. It aims 10 ps above zero setup, because the rerouted
-# nets came out 3 ps worse than the repair's estimate of them.
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_route.spef
-}
+# A round runs on any setup, slew or capacitance miss, or on hold under
+# 5 ps beyond the SDC's uncertainty at SS or FF, the margin of the earlier
+# stages. It aims 10 ps above zero setup, because the rerouted nets came
+# out 3 ps worse than the repair's estimate of them.
 set hold_margin  5.0
 set setup_margin 10.0
 set stage 6_eco_start
@@ -72,7 +74,7 @@ if {$misses} {
   global_route -start_incremental
   set before [net_pins $block]
 
-  repair_design
+  repair_design -slew_margin 20
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   detailed_placement

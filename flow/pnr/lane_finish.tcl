@@ -13,8 +13,13 @@ read_db $build/6_eco.odb
 # ============================================================================
 
 # Only plain fillers go in after routing. The decap cells carry M1 shapes
-# that can break spacing to the routed M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# that can break spacing to the routed M1. Each gap takes the filler of its
+# neighbours' threshold flavour.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -8,16 +8,19 @@ set design $::env(SPMV_DESIGN)
 source $::env(SPMV_FLOW)/pnr/lane_corners.tcl
 read_db $build/5_cts.odb
 
-set ::clock_tree_built 1
-read_sdc $::env(SPMV_FLOW)/sdc/$design.func.sdc
-unset_case_analysis [get_ports scan_en]
-
 # ============================================================================
 # Settings
 # ============================================================================
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# The SDC picks its reference register by the arrivals it sees, so the
+# wires are estimated before it is read.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SPMV_FLOW)/sdc/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
 
 set top_layer $::env(SPMV_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -41,7 +44,9 @@ source $::env(SPMV_FLOW)/pnr/lane_report.tcl
 # Repair on routed parasitics
 # ============================================================================
 
-repair_design
+# Slew is repaired to 80% of the Liberty limit. The scan enable tree came
+# within 3% of it at sign-off, which extracts the wires afresh.
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 

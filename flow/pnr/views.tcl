@@ -9,15 +9,6 @@ set source $::env(SPMV_VIEW_SOURCE)
 source $::env(SPMV_FLOW)/pnr/libraries.tcl
 read_db $build/$source.odb
 
-# The view is written from the functional SDC without its driving cell,
-# because write_timing_model would fold the driver into every arc. The
-# uncertainty and derates are left to the top, which applies its own.
-set ::sdc_no_driver 1
-set ::clock_tree_built [expr {$source ne "4_place"}]
-read_sdc $::env(SPMV_FLOW)/sdc/$design.func.sdc
-unset_timing_derate
-set_clock_uncertainty 0 [all_clocks]
-
 # A placed lane has estimated wires and ideal clocks. A routed one is
 # extracted with the platform's rules, the cuts at the platform's
 # resistances, as sign-off extracts it.
@@ -34,6 +25,15 @@ if {$source eq "4_place"} {
   write_spef $build/views/${design}_$corner.spef
   read_spef $build/views/${design}_$corner.spef
 }
+
+# The view is written from the functional SDC without its driving cell,
+# because write_timing_model would fold the driver into every arc. The
+# uncertainty and derates are left to the top, which applies its own.
+set ::sdc_no_driver 1
+set ::clock_tree_built [expr {$source ne "4_place"}]
+read_sdc $::env(SPMV_FLOW)/sdc/$design.func.sdc
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 
