@@ -620,6 +620,9 @@ At the top, the units below have their own gates.
 ===============  ================================================================
 Unit             Gate enable
 ===============  ================================================================
+ingress          an entry in the queue, an occupied closer slot, credits owed or
+                 still to be granted after reset, captured ``elem_in_valid``, a
+                 chain drop or status clear pulse, reset
 vector_banks     a pass, VWR, VRD or SEND in progress, reset
 sequencer        a command in progress, reset
 adder_tree       a lane total in flight, reset
@@ -630,10 +633,18 @@ ring_node        a frame or handshake in progress, captured ``ring_in_valid``,
                  ``core_resync``, reset
 ===============  ================================================================
 
-The ingress and the broadcast, which hold the router and lane port
-registers and the credit counters, stay on the ungated clock. Every port
-register, in the lanes and at the top, is on an ungated clock beside its
-pin, so its clock arrives near the mean at the ports. Valid and
+The ingress gate follows the lane's scheme. Its busy term is registered
+from the queue, the closer slot and the credit return, and the captured
+valid holds the gate open for the edge that takes an element in. The chain
+drop pulse of the chain adder and the status clear from ``config_sync`` can
+come while the ingress is idle, so they open the gate directly. A local
+reuse pulse always comes while its DOT still holds the closer slot, because
+the sequencer keeps a DOT busy for 3 cycles after its local total. The
+ingress's router port registers and its issue valid
+registers stay on the ungated clock, as does the broadcast, which holds the
+lane port registers and the lane credit counters. Every port register, in
+the lanes and at the top, is on an ungated clock beside its pin, so its
+clock arrives near the mean at the ports. Valid and
 credit pulses on outputs are cleared by their own ungated registers, so a
 gate that closes can never hold a pulse at 1. Every gate is the wrapper
 ``clock_gate`` around ``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test

@@ -8,6 +8,7 @@ module ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Router port
   input  logic        elem_in_valid,
@@ -137,6 +138,10 @@ module ingress
   logic                  port_valid;
   logic [47:0]           port_data;
 
+  logic                  gated_clk;
+  logic                  gate_enable;
+  logic                  busy;
+
   logic [3:0]            router_credits;
   logic                  accept;
   logic                  refuse;
@@ -220,6 +225,36 @@ module ingress
   end
 
   // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // Gated state can only start to change after a captured element, a reset
+  // or a cycle in which it was already active, so busy may come from a
+  // register and the gate stays open one cycle too long. A chain drop or a
+  // status clear can arrive at any time and opens the gate itself. A local
+  // reuse needs no term, because the sequencer holds its DOT in the closer
+  // slot until the pulse has reached STATUS.
+  always_ff @(posedge clk) begin
+    busy <= port_valid
+          | head_valid
+          | slot_valid
+          | (credits_owed != 4'd0)
+          | (startup_count != 2'd3);
+  end
+
+  assign gate_enable = busy
+                     | port_valid
+                     | chain_drop
+                     | (|status_clear)
+                     | ~rst_n;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ==========================================================================
   // Router credits held
   // ==========================================================================
   // Every credit sent is counted at once, so an element can never arrive
@@ -227,7 +262,7 @@ module ingress
   assign accept = port_valid & (router_credits != 4'd0);
   assign refuse = port_valid & (router_credits == 4'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       router_credits <= '0;
     end else begin
@@ -246,7 +281,7 @@ module ingress
   assign head_from_port = accept & (~head_valid | (pop & body_empty));
   assign body_push      = accept & ~head_from_port;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_from_body || head_from_port) begin
@@ -256,7 +291,7 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (head_from_body) begin
       head_kind <= 13'b1 << body_class[body_read_pointer];
       head_data <= body_data[body_read_pointer];
@@ -267,14 +302,14 @@ module ingress
   end
 
   // body
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (body_push) begin
       body_class[body_write_pointer] <= port_class;
       body_data[body_write_pointer]  <= port_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       body_write_pointer <= '0;
       body_read_pointer  <= '0;
@@ -298,7 +333,7 @@ module ingress
   // ==========================================================================
   // The queue's eight credits go out in cycles 4 to 11 after the first cycle
   // out of reset, then one for every entry that leaves the queue.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       startup_count <= '0;
     end else if (startup_count != 2'd3) begin
@@ -311,7 +346,7 @@ module ingress
 
   // A pop is passed straight on, so the count only falls by the credit sent
   // for an older entry.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       credits_owed <= '0;
     end else begin
@@ -320,6 +355,7 @@ module ingress
     end
   end
 
+  // credit pulse (ungated)
   always_ff @(posedge clk) begin
     elem_in_credit <= rst_n & credit_send;
   end
@@ -393,7 +429,7 @@ module ingress
 
   assign count_shortfall = {1'b0, head_count} - {1'b0, x_banked};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
       slot_phase <= PHASE_COUNT;
@@ -432,7 +468,7 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (to_slot) begin
       slot_is_dot <= head_kind[CLASS_DOT];
       slot_tag    <= head_data[47:32];
@@ -449,7 +485,7 @@ module ingress
   // The mode names the kind of lane work issued last. X elements stream
   // behind X elements, and NZ and COL behind NZ and COL, because a lane
   // takes its elements in order. Anything else waits for quiet lanes.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       lane_mode <= MODE_X;
     end else if (to_lanes) begin
@@ -463,7 +499,7 @@ module ingress
   // Nonzero capacity per lane
   // ==========================================================================
   for (genvar k = 0; k < 4; k++) begin : g_nonzero_count
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         nonzero_count[k] <= '0;
         nonzero_full[k]  <= 1'b0;
@@ -480,6 +516,7 @@ module ingress
   // ==========================================================================
   // Issue registers
   // ==========================================================================
+  // valid pulses (ungated)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_send_valid <= 1'b0;
@@ -497,12 +534,12 @@ module ingress
   // The data registers follow the head and the closer slot in every cycle,
   // and only the valid bits wait for the dispatch decision, which keeps that
   // decision off some 200 enable pins. Receivers read data only with valid.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     lane_send_mask <= head_is_x ? 4'b1111 : (4'b0001 << head_lane);
     lane_send_data <= head_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (slot_valid) begin
       job_tag    <= slot_tag;
       job_data   <= slot_data;
@@ -522,13 +559,13 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     vwr_bank  <= head_data[43:42];
     vwr_index <= head_data[41:32];
     vwr_value <= head_data[31:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     fence_tag    <= slot_tag;
     fence_status <= status;
   end
@@ -543,7 +580,7 @@ module ingress
   assign status_set[STATUS_CHAIN_DROP]  = chain_drop;
   assign status_set[STATUS_NO_CREDIT]   = refuse;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       status <= '0;
     end else begin

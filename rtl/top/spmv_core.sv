@@ -182,6 +182,7 @@ module spmv_core
   ingress u_ingress (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .elem_in_valid   (elem_in_valid),
     .elem_in_data    (elem_in_data),
     .elem_in_credit  (elem_in_credit),
