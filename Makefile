@@ -19,7 +19,7 @@ include flow/checks.mk
 # Groups
 # ============================================================================
 
-.PHONY: help synth ci ci-model ci-function core-early
+.PHONY: help synth ci ci-model ci-function core-early layout signoff
 synth: lane-synth core-synth
 ci: ci-model ci-function check-fourstate lane-ci lane-early core-early
 	@echo "ci: 6 passed, 0 failed"
@@ -42,9 +42,28 @@ ci-function:
 core-early: $(CORE)/1_synth.v
 	signoff run signoff/spmv_core.toml --early $(CORE)/1_synth.v
 
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level from the checkout to GDS and hand-off views
+layout:
+	$(MAKE) lane-final lane-views
+	$(MAKE) core-final core-views
+
+# Each level's sign-off run and the project's own checks. A failed step
+# does not stop the later ones, and the target fails at the end if any did.
+signoff: layout
+	@status=0; \
+	signoff run signoff/spmv_lane.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/spmv_core.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -k checks-all || status=1; \
+	exit $$status
+
 help:
 	@echo "Lane partition:  lane-synth lane-floorplan lane-pdn lane-place lane-views lane-check"
 	@echo "Top level:       core-synth core-early"
+	@echo "Sign-off:        layout (both levels to GDS and views), signoff (layout, sign-off runs, own checks)"
 	@echo "Integration:     ci (model, bench, coverage, mutants, lane through global placement, early sign-off), synth"
 	@echo "Options:         SPMV_STUB=DIR (stand-in spmv_lane.sv and spmv_core.sv)"
 	@echo "                 SPMV_LANE_WIDTH=UM (fixed lane width), LANE_VIEW_SOURCE=STAGE"

@@ -626,8 +626,8 @@ ingress          an entry in the queue, an occupied closer slot, credits owed or
 vector_banks     a pass, VWR, VRD or SEND in progress, reset
 sequencer        a command in progress, reset
 adder_tree       a lane total in flight, reset
-chain_adder      an occupied slot, a local total arriving, captured
-                 ``chain_in_valid``, reset
+chain_adder      captured ``chain_in_valid``, a local total arriving or
+                 being stored, an addition in its pipeline, reset
 egress           an owed reply or element, captured ``elem_out_credit``, reset
 ring_node        a frame or handshake in progress, captured ``ring_in_valid``,
                  ``core_resync``, reset

@@ -4,7 +4,7 @@
 # ============================================================================
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-THREADS      := 4
+THREADS      := 8
 PYTHON       := python3
 
 # The platform assigns DONT_USE_CELLS itself, so it can only be extended on

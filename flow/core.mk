@@ -14,13 +14,13 @@ CORE_RTL := $(wildcard rtl/pkg/*.sv rtl/lib/*.sv rtl/fp/*.sv rtl/lane/*.sv rtl/t
 CORE_NETLIST ?= $(CORE)/1_synth.v
 CORE_SDC     ?= flow/sdc/spmv_core.func.sdc
 
-# The top is timed against the lane's port budgets (core_lane_model.tcl),
-# with the abstract taken from the lane's power grid database. Views written
-# before the lane has a clock tree carry the unbuffered root-gate net as a
-# 6.5 ns clock path, which would show every lane output with false slack, so
-# CORE_LANE_VIEWS=lane is used only once the lane's views come from a
-# database with its tree.
-CORE_LANE_VIEWS ?= budget
+# The top is built on the routed lane's views. CORE_LANE_VIEWS=budget times
+# it against the lane's port budgets instead (core_lane_model.tcl), with the
+# abstract taken from the lane's power grid database, so the top can be
+# placed before the lane is routed. Views written before the lane has a
+# clock tree would carry the unbuffered root-gate net as a 6.5 ns clock
+# path, which shows every lane output with false slack.
+CORE_LANE_VIEWS ?= lane
 ifeq ($(CORE_LANE_VIEWS),lane)
 CORE_LANE_LEF  := $(LANE)/views/spmv_lane.lef
 CORE_LANE_LIB  := $(LANE)/views/spmv_lane_SS.lib
@@ -73,8 +73,9 @@ CORE_PLACE_KEY := $(call stage_key,flow/pnr/core_place.tcl flow/pnr/core_scan_st
 CORE_CTS_KEY := $(call stage_key,flow/pnr/core_corners.tcl flow/pnr/core_cts.tcl flow/pnr/core_cts_repair.tcl \
   flow/pnr/core_clock_report.tcl flow/pnr/core_timing_report.tcl $(CORE_SDC),$(CORE_PLACE_KEY))
 CORE_GROUTE_KEY := $(call stage_key,flow/pnr/core_groute.tcl,$(CORE_CTS_KEY))
-CORE_ROUTE_KEY := $(call stage_key,flow/pnr/core_route.tcl,$(CORE_GROUTE_KEY))
-CORE_FINAL_KEY := $(call stage_key,flow/pnr/core_finish.tcl $(CORE_LANE_GDS),$(CORE_ROUTE_KEY))
+CORE_ROUTE_KEY := $(call stage_key,flow/pnr/core_route.tcl flow/pnr/core_extract.tcl,$(CORE_GROUTE_KEY))
+CORE_ECO_KEY := $(call stage_key,flow/pnr/core_eco.tcl,$(CORE_ROUTE_KEY))
+CORE_FINAL_KEY := $(call stage_key,flow/pnr/core_finish.tcl $(wildcard $(CORE_LANE_GDS)),$(CORE_ECO_KEY))
 CORE_VIEWS_KEY := $(call stage_key,flow/pnr/core_views.tcl,$(CORE_FINAL_KEY))
 
 $(eval $(call key_file,$(CORE)/keys/synth,$(CORE_SYNTH_KEY)))
@@ -85,6 +86,7 @@ $(eval $(call key_file,$(CORE_PNR)/keys/place,$(CORE_PLACE_KEY)))
 $(eval $(call key_file,$(CORE_PNR)/keys/cts,$(CORE_CTS_KEY)))
 $(eval $(call key_file,$(CORE_PNR)/keys/groute,$(CORE_GROUTE_KEY)))
 $(eval $(call key_file,$(CORE_PNR)/keys/route,$(CORE_ROUTE_KEY)))
+$(eval $(call key_file,$(CORE_PNR)/keys/eco,$(CORE_ECO_KEY)))
 $(eval $(call key_file,$(CORE_PNR)/keys/final,$(CORE_FINAL_KEY)))
 $(eval $(call key_file,$(CORE_PNR)/keys/views,$(CORE_VIEWS_KEY)))
 
@@ -93,7 +95,7 @@ $(eval $(call key_file,$(CORE_PNR)/keys/views,$(CORE_VIEWS_KEY)))
 # ============================================================================
 
 .PHONY: core-synth core-lane-views core-floorplan core-pdn core-place core-cts core-groute core-route \
-        core-final core-views core-check
+        core-final core-eco core-views core-check
 core-synth:      $(CORE)/1_synth.v
 core-lane-views: $(CORE_LANE_LEF) $(CORE_LANE_LIB)
 core-floorplan:  $(CORE_PNR)/2_floorplan.odb
@@ -103,6 +105,7 @@ core-cts:        $(CORE_PNR)/4_cts.odb
 core-groute:     $(CORE_PNR)/5_1_grt.odb
 core-route:      $(CORE_PNR)/5_2_route.odb
 core-final:      $(CORE_PNR)/6_final.gds
+core-eco:        $(CORE_PNR)/6_eco.odb
 core-views:      $(CORE_VIEWS)
 
 # Synthesis, the lanes as black boxes
@@ -147,13 +150,18 @@ $(CORE_PNR)/5_1_grt.odb: $(CORE_PNR)/keys/groute | $(CORE_PNR)/4_cts.odb
 	$(call run_openroad,$(CORE_ENV),flow/pnr/core_groute.tcl,$(CORE_PNR)/logs/5_1_grt.log)
 	@grep '^groute:\|^5_1_grt:' $(CORE_PNR)/logs/5_1_grt.log
 
-# Detailed route
+# Detailed route and extraction
 $(CORE_PNR)/5_2_route.odb: $(CORE_PNR)/keys/route | $(CORE_PNR)/5_1_grt.odb
 	$(call run_openroad,$(CORE_ENV),flow/pnr/core_route.tcl,$(CORE_PNR)/logs/5_2_route.log)
-	@grep 'DRT-0199\|Total wire length =' $(CORE_PNR)/logs/5_2_route.log | tail -2
+	@grep 'DRT-0199\|Total wire length =\|^clock:\|^5_2_route:' $(CORE_PNR)/logs/5_2_route.log | tail -4
+
+# Last timing repair on extracted parasitics
+$(CORE_PNR)/6_eco.odb: $(CORE_PNR)/keys/eco | $(CORE_PNR)/5_2_route.odb
+	$(call run_openroad,$(CORE_ENV),flow/pnr/core_eco.tcl,$(CORE_PNR)/logs/6_eco.log)
+	@grep '^eco:' $(CORE_PNR)/logs/6_eco.log
 
 # Fill, final database and extraction
-$(CORE_PNR)/6_final.odb $(CORE_PNR)/6_final.def &: $(CORE_PNR)/keys/final | $(CORE_PNR)/5_2_route.odb
+$(CORE_PNR)/6_final.odb $(CORE_PNR)/6_final.def &: $(CORE_PNR)/keys/final | $(CORE_PNR)/6_eco.odb
 	$(call run_openroad,$(CORE_ENV),flow/pnr/core_finish.tcl,$(CORE_PNR)/logs/6_final.log)
 	@grep '^clock:\|^6_final:' $(CORE_PNR)/logs/6_final.log
 
@@ -163,16 +171,16 @@ CORE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CORE_LANE_LEF)
 CORE_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CORE_LANE_GDS)
 
-$(CORE_PNR)/6_final.gds: $(CORE_PNR)/6_final.def
-	@echo "klayout def2stream > $(CORE_PNR)/logs/6_gds.log"
+$(CORE_PNR)/%.gds: $(CORE_PNR)/%.def
+	@echo "klayout def2stream > $(CORE_PNR)/logs/$*_gds.log"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(CORE_PNR)/klayout.lyt --lef-files $(CORE_GDS_LEFS) --reference-dir $(CORE_PNR) \
-	  --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(CORE_PNR)/logs/6_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=spmv_core -rd in_def=$(CORE_PNR)/6_final.def \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(CORE_PNR)/logs/$*_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=spmv_core -rd in_def=$< \
 	  -rd in_files="$(CORE_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(CORE_PNR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(CORE_PNR)/logs/6_gds.log 2>&1 || { tail -20 $(CORE_PNR)/logs/6_gds.log; exit 1; }
-	@grep 'ERROR\|WARNING' $(CORE_PNR)/logs/6_gds.log | head -5
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(CORE_PNR)/logs/$*_gds.log 2>&1 || { tail -20 $(CORE_PNR)/logs/$*_gds.log; exit 1; }
+	@grep 'ERROR\|WARNING' $(CORE_PNR)/logs/$*_gds.log | head -5
 
 # Hand-off views, one session a corner
 $(CORE_VIEWS) &: $(CORE_PNR)/keys/views | $(CORE_PNR)/6_final.odb

@@ -14,7 +14,7 @@ stage = "6_final"
 [files]
 synth = "build/flow/spmv_core/1_synth.v"
 odb   = "build/flow/spmv_core_pnr/$stage.odb"
-gds   = "build/flow/spmv_core_pnr/6_final.gds"
+gds   = "build/flow/spmv_core_pnr/$stage.gds"
 
 # ============================================================================
 # Modes
@@ -84,10 +84,21 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in shift mode the synchronizer flops take their scan input and the tester holds the reset pins"
+scheme = "synchroniser"
+from   = ["u_config_sync.ack", "u_config_sync.core_resync", "u_config_sync.request",
+          "u_config_sync.resync_ack", "u_ingress.status"]
+reason = "handshake and status levels between the core and ring clocks, each into its own bit_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.rst_n_out", "u_ring_reset_sync.rst_n_out"]
+reason = "each domain's synchronized reset level, passed to the other domain through a bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.transfer"]
+to     = ["u_config_sync.chain_head", "u_config_sync.status_clear"]
+reason = "the ring side holds the transfer word while its request is high, and the core samples it only on the synchronized request"
 
 # ============================================================================
 # Scan

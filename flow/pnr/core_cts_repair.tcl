@@ -33,7 +33,9 @@ source $::env(SPMV_FLOW)/pnr/core_clock_report.tcl
 # Repair
 # ============================================================================
 
-repair_design
+# Sign-off's extraction gives long nets more load than the estimate, so
+# slew and capacitance are repaired with a margin.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # The delay cells, which the platform bars with every *xp* cell, hold a
 # path for far less area than buffers, so they are freed for hold alone.

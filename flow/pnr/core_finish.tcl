@@ -5,15 +5,16 @@
 
 set build $::env(SPMV_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_db $build/5_2_route.odb
+read_db $build/6_eco.odb
 
 # ============================================================================
 # Fill
 # ============================================================================
 
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires over them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers of each flavour, since a gap takes the implant of its
+# neighbours. Decap cells placed after routing can break spacing to the
+# wires over them.
+filler_placement [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 check_placement
 global_connect
 
@@ -27,18 +28,8 @@ write_verilog $build/6_final.v
 # Extraction
 # ============================================================================
 
-source $::env(SPMV_FLOW)/pnr/core_corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SPMV_SDC)
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-
-# Each corner reads the SPEF itself, or the fast corner keeps the slow
-# corner's annotation.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
+source $::env(SPMV_FLOW)/pnr/core_extract.tcl
+extract_top $build/6_final.spef
 
 # ============================================================================
 # Reports

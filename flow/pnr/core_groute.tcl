@@ -44,7 +44,9 @@ puts [format "groute: before repair WNS %.3f ns, TNS %.3f ns, hold %.3f ns" \
 # Repair
 # ============================================================================
 
-repair_design
+# Sign-off's extraction gives long nets more load than the estimate, so
+# slew and capacitance are repaired with a margin.
+repair_design -slew_margin 20 -cap_margin 20
 reroute_moved
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -33,6 +33,35 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 buffer_ports -inputs -outputs
 
 # ============================================================================
+# Channel blockages
+# ============================================================================
+
+# Timing-driven placement spread most of one adder of the adder tree into
+# the channels between the lanes, up to 160 um west of the band, and global
+# routing then found 0.49 ns of wire delay and 138 ps of clock skew on its
+# paths (run R3). The channels carry the scan wires only, so soft blockages
+# keep the placer out of them. Repair buffers may still stand there, and
+# the last 8 um before the lanes' pins stay open for port registers.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "spmv_lane"} {
+    lappend lanes [list [[$inst getBBox] yMin] $inst]
+  }
+}
+set lanes [lmap entry [lsort -integer -index 0 $lanes] {lindex $entry 1}]
+set open_width [expr {round(8.0 * $dbu)}]
+set core [$block getCoreArea]
+foreach lower [lrange $lanes 0 end-1] upper [lrange $lanes 1 end] {
+  set west [$core xMin]
+  set east [expr {[[$lower getBBox] xMax] - $open_width}]
+  set blockage [odb::dbBlockage_create $block $west [[$lower getBBox] yMax] $east [[$upper getBBox] yMin]]
+  $blockage setSoft
+}
+puts "place: [expr {[llength $lanes] - 1}] channel blockages"
+
+# ============================================================================
 # Global placement
 # ============================================================================
 

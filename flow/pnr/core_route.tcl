@@ -1,6 +1,6 @@
 # ============================================================================
 # core_route.tcl
-# Top detailed route
+# Top detailed route and extraction
 # ============================================================================
 
 set build $::env(SPMV_BUILD)
@@ -22,3 +22,14 @@ if {![design_is_routed]} {
 }
 
 write_db $build/5_2_route.odb
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+source $::env(SPMV_FLOW)/pnr/core_extract.tcl
+extract_top $build/5_2_route.spef
+
+set stage 5_2_route
+source $::env(SPMV_FLOW)/pnr/core_clock_report.tcl
+source $::env(SPMV_FLOW)/pnr/core_timing_report.tcl

@@ -1,0 +1,109 @@
+# ============================================================================
+# core_eco.tcl
+# Timing repair on the routed top from extracted parasitics
+# ============================================================================
+
+set build $::env(SPMV_BUILD)
+read_db $build/5_2_route.odb
+source $::env(SPMV_FLOW)/pnr/core_extract.tcl
+read_top_parasitics $build/5_2_route.spef
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# Every pin of a net with the place and cell of its instance
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# ============================================================================
+# Timing on the routed top
+# ============================================================================
+
+# A round runs on any setup, slew or capacitance miss, or on hold under
+# 5 ps beyond the SDC's uncertainty at either corner. Rerouted nets come out
+# a few ps worse than the repair's estimate, so setup aims 10 ps above zero.
+set hold_margin  5.0
+set setup_margin 10.0
+puts [format "eco: start setup %.3f ns slow, hold %.3f ns fast, %d slew, %d capacitance" \
+  [expr {[worst_slack -max -corner slow] / 1000.0}] [expr {[worst_slack -min -corner fast] / 1000.0}] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin ||
+  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+
+# ============================================================================
+# Repair round
+# ============================================================================
+
+if {$misses} {
+  global_route -start_incremental
+  set before [net_pins $block]
+
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # Nets whose pins were added, removed, moved or resized lose their
+  # wires, so the router connects them again from new guides.
+  set after [net_pins $block]
+  set rerouted 0
+  dict for {name entries} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets routed again"
+
+  global_route -end_incremental -congestion_report_file $build/reports/6_eco.congestion.rpt
+  detailed_route \
+    -output_drc $build/reports/6_eco.drc.rpt \
+    -verbose 1
+  check_antennas -report_file $build/reports/6_eco.antenna.rpt
+  if {![design_is_routed]} {
+    error "core_eco: the design has unrouted nets"
+  }
+}
+
+write_db $build/6_eco.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+extract_top $build/6_eco.spef
+puts [format "eco: end setup %.3f ns slow, hold %.3f ns fast" \
+  [expr {[worst_slack -max -corner slow] / 1000.0}] [expr {[worst_slack -min -corner fast] / 1000.0}]]
+
+set stage 6_eco
+source $::env(SPMV_FLOW)/pnr/core_clock_report.tcl
+source $::env(SPMV_FLOW)/pnr/core_timing_report.tcl
