@@ -12,7 +12,7 @@ IDLE_LIMIT_PCT    := 15
 IR_RAIL_LIMIT_PCT := 3.0
 
 CHECK_MACROS      := $(LANE_MACROS) fakeram_256x128
-CHECK_MODELS      := tests/scan/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(CHECK_MACROS),macros/$(macro).v)
+CHECK_MODELS      := $(foreach macro,$(CHECK_MACROS),macros/$(macro).v)
 CHECK_MACRO_LIBS  := $(foreach macro,$(CHECK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 CHECK_CELLS       := $(CHECKS)/cells/asap7_TT.v
 CHECK_SDC_FUNC    := flow/sdc/spmv_core.func.sdc
