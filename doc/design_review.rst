@@ -40,14 +40,16 @@ The findings are listed below, each with the run or check that covers it.
 |      | goes idle are lost, and a credit pulse     |          | pulses are cleared by ungated      | tile), chain (partial into an  |
 |      | register can freeze at 1 when its gate     |          | registers.                         | idle tile), loop (last column  |
 |      | closes.                                    |          |                                    | empty in one lane), idle power |
-|      |                                            |          |                                    | check (pending)                |
+|      |                                            |          |                                    | check on the routed levels     |
+|      |                                            |          |                                    | (runs I1 and R4)               |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 | R5   | A lane idle at reset has its gate closed   | high     | Reset synchronizers on ungated     | core_reset (X in the first     |
 |      | with its reset register behind it, so it   |          | clocks, every gate open during     | cycle after reset), ring_reset |
 |      | never resets. A quiet ring node misses its |          | reset, and lane rst_n, wake and    | (frames right after the        |
 |      | reset, and a registered scan_en never      |          | scan_en straight to the root gate. | reset), scan shift simulation  |
-|      | reaches the test enables of an idle lane.  |          |                                    | with idle lanes and four-state |
-|      |                                            |          |                                    | simulation (pending)           |
+|      | reaches the test enables of an idle lane.  |          |                                    | of the routed netlists with    |
+|      |                                            |          |                                    | idle lanes (runs R2 and R4),   |
+|      |                                            |          |                                    | four-state simulation (CI)     |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 | R6   | The router holds 6 tile elements when the  | high     | Both credit counts restart at zero | core_reset (reset while the    |
 |      | core resets alone, and the tile's count    |          | with the core reset, and the       | router holds six elements)     |
@@ -58,8 +60,8 @@ The findings are listed below, each with the run or check that covers it.
 | R7   | A ring reset alone zeroes the toggle and   | medium   | Four-phase request and             | core_reset, ring_reset (resets |
 |      | the held data in one edge, so the core     |          | acknowledge, a receiver ignores a  | after odd and even numbers of  |
 |      | applies a write of zero. A core reset      |          | sender in reset, registers are     | CONTROL writes), sign-off      |
-|      | alone replays or drops the last write by   |          | sent again after a reset, and each | clock-domain crossing check    |
-|      | the parity of earlier writes, and two      |          | status bit has its own             | (pending)                      |
+|      | alone replays or drops the last write by   |          | sent again after a reset, and each | crossings check of the top     |
+|      | the parity of earlier writes, and two      |          | status bit has its own             | (run R4)                       |
 |      | status updates within one ring cycle can   |          | synchronizer.                      |                                |
 |      | be torn.                                   |          |                                    |                                |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
@@ -70,29 +72,29 @@ The findings are listed below, each with the run or check that covers it.
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 | R9   | A 132 x 56 um lane has 56 um of west edge  | high     | Die height at least one column of  | floorplan check                |
 |      | for macros that need 75.6 um stacked, and  |          | vector banks (258 um). Lanes of    | (scripts/check_floorplan.py),  |
-|      | side by side each pin edge faces a macro's |          | 148.824 x 60.48 um (run P3) with   | runs P1 to P5, global-route    |
-|      | back. Three 84 um vector banks in one      |          | upright macros in one row along    | overflow report (pending)      |
-|      | column do not fit a 242 um die.            |          | the north edge, facing the logic   |                                |
+|      | side by side each pin edge faces a macro's |          | 148.824 x 60.48 um (run P3) with   | runs P1 to P5, global routes   |
+|      | back. Three 84 um vector banks in one      |          | upright macros in one row along    | with no overflow (runs R2 and  |
+|      | column do not fit a 242 um die.            |          | the north edge, facing the logic   | R4)                            |
 |      |                                            |          | (see S4), banks facing east.       |                                |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 | R10  | About 4,000 scan flops a lane at 0.36 um2  | high     | Outline set again from the first   | run S1 (area), floorplan check |
-|      | leave 0.046 um2 for every other cell at    |          | synthesis and placement. The lane  | (utilization), runs P1 to P5   |
-|      | the planned 0.11 um2 a cell, and the       |          | is sized from its cell area at     |                                |
+|      | leave 0.046 um2 for every other cell at    |          | synthesis and placement. The lane  | (utilization), runs P1 to P5,  |
+|      | the planned 0.11 um2 a cell, and the       |          | is sized from its cell area at     | R2 and R4                      |
 |      | planned sizes gave 57% and 39% against 54% |          | 54%, and the top at 48% and 1.28   |                                |
 |      | and 48%.                                   |          | times as tall as wide, about the   |                                |
 |      |                                            |          | required 1.3 (die 206.496 x 264.6  |                                |
 |      |                                            |          | um, run P5).                       |                                |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
-| R11  | The ingress port registers stayed on the   | medium   | Every port register on an ungated  | port-register skew report      |
-|      | trunk while the egress and chain-out       |          | leaf beside its pin.               | after clock tree synthesis     |
-|      | registers sat behind gates that add 41 to  |          |                                    | (pending, not built yet)       |
-|      | 95 ps at SS, against a 30 ps port-register |          |                                    |                                |
-|      | skew limit.                                |          |                                    |                                |
+| R11  | The ingress port registers stayed on the   | medium   | Every port register on an ungated  | port-register skew after the   |
+|      | trunk while the egress and chain-out       |          | leaf beside its pin.               | tree and after routing, 22.5   |
+|      | registers sat behind gates that add 41 to  |          |                                    | ps in the lane and 27.4 ps at  |
+|      | 95 ps at SS, against a 30 ps port-register |          |                                    | the top, and the sign-off      |
+|      | skew limit.                                |          |                                    | clocks check (runs R2 and R4)  |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 | R12  | M7 is vertical and M8 carries power only,  | medium   | Lane scan pins on the lane's west  | floorplan check (pin sides),   |
-|      | so top nets over the lanes cannot run from |          | edge, the top's own scan nets      | runs P1 to P5                  |
-|      | the west scan pins to the east band.       |          | through the channels between       |                                |
-|      |                                            |          | lanes.                             |                                |
+|      | so top nets over the lanes cannot run from |          | edge, the top's own scan nets      | runs P1 to P5, the top's       |
+|      | the west scan pins to the east band.       |          | through the channels between       | routes with no overflow or     |
+|      |                                            |          | lanes.                             | router violation (run R4)      |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 | S1   | The shortest legal core reset (4 x 1.176 = | high     | A core flag core_resync, held      | core_reset (4-cycle pulse      |
 |      | 4.70 ns) can fall between two ring clock   |          | until the ring acknowledges it,    | between two ring edges,        |
@@ -127,13 +129,13 @@ The findings are listed below, each with the run or check that covers it.
 |      |                                            |          | register again.                    |                                |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 
-All 11 bench runs pass on the RTL with the lane queue depth of 32. Runs S1
-and P1 to P5 are recorded, and the floorplan check runs on the lane after
-global placement in CI and on the placed top with ``make core-check``. On
-run P5 it fails only on the lengths of the top's core chains (section 8 of
-Beaune-SPMV Specification). The covers marked pending have not been run
-for the record yet. The port-register skew report of R11 needs the clock
-tree, which is not built yet.
+All 11 bench runs pass on the frozen RTL with the lane queue depth of 32,
+and sign-off's bench passes at both levels on RTL and on the routed
+netlists (runs R2 and R4). Runs S1, P1 to P5, I1 and R1 to R4 are
+recorded. The floorplan check runs on the lane after global placement in
+CI and on the placed top with ``make core-check``, where it fails only on
+the lengths of the top's core chains (section 8 of Beaune-SPMV
+Specification).
 
 The reviewers also recomputed the throughput with cycle-level models and
 found 3.3 to 3.6 nonzeros a cycle on random 1,800-nonzero blocks for queue

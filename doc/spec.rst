@@ -414,18 +414,18 @@ order from ``u_lane0`` at the north, each with its east edge facing the
 top-level region. The region holds the channels between the lanes, the
 column of vector banks east of the lanes and the band logic east of the
 banks, so every lane has the ingress, the vector banks and the adder
-tree across one channel. The sizes of runs P3 (lane) and P5 (top) are
-given below.
+tree across one channel. The outline below is that of the RTL freeze
+(section 12), with the sizes of runs R2 (lane) and R4 (top).
 
 =============================  ======================  ===============================
 Region                         Size                    Utilization (cells and macros)
 =============================  ======================  ===============================
-die                            206.496 x 264.6 um
-lane (each)                    148.824 x 60.48 um      53.4%
+die                            206.928 x 264.6 um
+lane (each)                    148.824 x 60.48 um      53.4% placed, 54.6% routed
 channels between lanes         148.824 x 7.2 um (3)    part of the top region
 channel from lanes to banks    6.48 um wide            part of the top region
-top region (die less lanes)    18,635.3 um2            47.7%, about 54% in revision B
-revision B strip               8.26 x 264.6 um         removed from the band
+top region (die less lanes)    18,749.6 um2            47.5%, about 54% in revision B
+revision B strip               8.28 x 264.6 um         removed from the band
 =============================  ======================  ===============================
 
 The floorplan scripts derive these sizes from the synthesized netlists
@@ -436,11 +436,11 @@ after every flop has been replaced by its scan twin.
 - Lane width. The lane's cells (2,701.6 um2 in run P3) and four macros
   (2,036.5 um2) at 54% over the 59.4 um core height need a core 147.744 um
   wide on a grid of 8 sites, so the lane is 148.824 um wide.
-- Top area. The top's own cells (4,714.6 um2 in run P5) and the three
-  vector banks (4,213.4 um2) at 48% need 18,600.0 um2 of region. With the
-  four lanes (36,003.5 um2) the die needs 54,603.5 um2.
+- Top area. The top's own cells (4,745.1 um2 in run R4) and the three
+  vector banks (4,213.4 um2) at 48% need 18,663.5 um2 of region. With the
+  four lanes (36,003.5 um2) the die needs 54,667.0 um2.
 - Die height. A height of 1.28 times the width gives
-  sqrt(1.28 x 54,603.5) = 264.4 um, which is 264.6 um once the core is
+  sqrt(1.28 x 54,667.0) = 264.5 um, which is 264.6 um once the core is
   rounded up to a pair of rows. This is more than the bank column needs
   (3 x 84 um and four gaps of 1.5 um, 258 um). The ratio is 1.28 rather
   than 1.3 because at 1.3 the band logic west of the revision B strip
@@ -450,17 +450,21 @@ after every flop has been replaced by its scan twin.
   of 263.52 um, so a channel is (263.52 - 4 x 60.48) / 3 = 7.2 um. With
   the lanes on the 0.048 um pitch of M4 the channels are 7.2, 7.2 and
   7.152 um from north to south, within the 10 um limit.
-- Die width. 54,603.5 / 264.6 = 206.4 um, rounded up to 8 sites, gives
-  206.496 um.
+- Die width. 54,667.0 / 264.6 = 206.6 um, rounded up to 8 sites, gives
+  206.928 um.
 - Band logic. West to east the die holds a 2.592 um margin, the lane, the
   6.48 um channel and the 16.72 um bank column with its 2 um halo, which
-  leaves 29.88 um of band logic. The revision B strip takes 8.26 um of
-  it and leaves 21.62 um.
+  leaves 30.31 um of band logic. The revision B strip takes 8.28 um of
+  it and leaves 22.03 um.
 
-After placement in run P5 the top region holds 8,897.2 um2 of cells and
-banks, which is 47.7% (48.4% with the tap cells). Revision B removes
-2,185.6 um2 of the region (about an eighth) and raises this to about
-54.1%.
+After placement in run R4 the top region holds 8,906 um2 of cells and
+banks, which is 47.5% (48.2% with the tap cells). Revision B removes
+2,190 um2 of the region (about an eighth) and raises this to about 53.8%.
+
+The channels between the lanes carry the top's scan wires and hold no
+logic. Each has a soft placement blockage from the core's west edge to
+8 um short of the lanes' pins, because timing-driven placement otherwise
+spreads band logic into them (run R3).
 
 5.2 Macro placement
 -------------------
@@ -648,8 +652,9 @@ clock arrives near the mean at the ports. Valid and
 credit pulses on outputs are cleared by their own ungated registers, so a
 gate that closes can never hold a pulse at 1. Every gate is the wrapper
 ``clock_gate`` around ``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test
-enable. With no elements arriving and the ring quiet, standard-cell power
-must stay under 15% of the workload figure.
+enable. The lane's root gate drives the whole gated tree, so repair sizes
+it up to ``ICGx4_ASAP7_75t_R`` (run R2). With no elements arriving and the
+ring quiet, standard-cell power must stay under 15% of the workload figure.
 
 8 Design for test
 =================
@@ -888,3 +893,15 @@ after reset.
 No coherence, ordering or replay protocol is a main job of this block. The
 links are in-order credit and valid-only interfaces, and the ordering rule
 is a local in-order dispatch, so no protocol model is built.
+
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit 07d5b70, the last commit that changed
+``rtl/``, with the die outline of section 5.1 (206.928 x 264.6 um, lanes
+148.824 x 60.48 um). The last change before the freeze gated the ingress,
+because the idle power check read 16.09% against the limit of 15% (run I1).
+Both levels were then built to GDS from this RTL and judged by sign-off
+(runs R2 and R4). A later RTL change needs a reason from a report, a review
+or a failing test, and is listed in this section with it.

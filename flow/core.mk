@@ -176,7 +176,7 @@ $(CORE_PNR)/%.gds: $(CORE_PNR)/%.def
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(CORE_PNR)/klayout.lyt --lef-files $(CORE_GDS_LEFS) --reference-dir $(CORE_PNR) \
 	  --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(CORE_PNR)/logs/$*_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=spmv_core -rd in_def=$< \
+	@GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=spmv_core -rd in_def=$< \
 	  -rd in_files="$(CORE_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(CORE_PNR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(CORE_PNR)/logs/$*_gds.log 2>&1 || { tail -20 $(CORE_PNR)/logs/$*_gds.log; exit 1; }
@@ -187,6 +187,12 @@ $(CORE_VIEWS) &: $(CORE_PNR)/keys/views | $(CORE_PNR)/6_final.odb
 	$(call run_openroad,$(CORE_ENV) SPMV_VIEW_CORNER=slow,flow/pnr/core_views.tcl,$(CORE_PNR)/logs/7_views_SS.log)
 	$(call run_openroad,$(CORE_ENV) SPMV_VIEW_CORNER=typical,flow/pnr/core_views.tcl,$(CORE_PNR)/logs/7_views_TT.log)
 	$(call run_openroad,$(CORE_ENV) SPMV_VIEW_CORNER=fast,flow/pnr/core_views.tcl,$(CORE_PNR)/logs/7_views_FF.log)
+
+# Picture of the routed top for the README, M2 to M5 drawn
+.PHONY: core-picture
+core-picture: $(CORE_PNR)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_GDS=$< PICTURE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  PICTURE_PNG=runs/routed_core.png klayout -zz -r scripts/layout_picture.py
 
 # Floorplan and scan targets on the placed top
 core-check: $(CORE_PNR)/4_place.odb

@@ -1,6 +1,6 @@
-=============================
+============================
 R2: lane to GDS and sign-off
-=============================
+============================
 
 The lane was rebuilt from synthesis with ``make
 lane-final lane-views`` (8 threads) and judged with ``signoff run

@@ -1,6 +1,6 @@
-=================================
+===================================
 R3: top global route, open channels
-=================================
+===================================
 
 The top of the gated-ingress RTL was placed on the routed lane's views
 (``make core-groute``, 4 threads) and met setup at placement and after its

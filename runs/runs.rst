@@ -22,8 +22,21 @@ P3     spmv_lane    placement         +0.037       0         n/a     n/a       n
 P4     spmv_core    placement         -0.071       -0.338    n/a     n/a       n/a  34,959  die 206.5 x 264.1
 P5     spmv_core    placement         +0.017       0         n/a     n/a       n/a  34,549  die 206.5 x 264.6
 R1     spmv_lane    detailed route    -0.011       -0.035    -0.007  0         0    19,826  core 148.8 x 60.5
+R2     spmv_lane    sign-off          +0.013       0         +0.005  0         0    19,842  core 148.8 x 60.5
+R3     spmv_core    global route      -0.492       -14.575   -0.036  0         n/a  37,273  die 206.9 x 264.6
+R4     spmv_core    sign-off          +0.056       0         +0.005  0         0    37,271  die 206.9 x 264.6
 =====  ===========  ================  ===========  ========  ======  ========  ===  ======  ===================
+
+Run I1 measured idle power on the placed netlists and decided the
+ingress's clock gate (16.09% of the workload's standard-cell power before,
+12.85% after, estimates). Run R3 was stopped at global route, and its
+figures are those before repair.
 
 The records are in this folder: s1_first_synthesis.rst (S1 and S2),
 p1_lane_placement.rst, p2_core_placement.rst, p3_lane_depth.rst,
-p4_core_outline.rst, p5_tree_adders.rst and r1_lane_route.rst.
+p4_core_outline.rst, p5_tree_adders.rst, r1_lane_route.rst,
+r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst and
+r4_core_signoff.rst. The README's picture, ``routed_core.png``, is drawn
+from the GDS of run R4 by ``make core-picture``. Sign-off
+figures of each recorded run are appended to signoff.csv by ``signoff run
+--record``.

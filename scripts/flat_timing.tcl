@@ -65,7 +65,14 @@ report_parasitic_annotation -report_unannotated > annotation.rpt
 proc load_count {pin} {
   set net [$pin net]
   if {$net eq "NULL"} {
-    set net [[$pin term] net]
+    set term [$pin term]
+    if {$term eq "NULL"} {
+      return 0
+    }
+    set net [$term net]
+  }
+  if {$net eq "NULL"} {
+    return 0
   }
   set loads 0
   set pins [$net connected_pin_iterator]

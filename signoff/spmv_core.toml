@@ -8,6 +8,10 @@
 include = ["signoff/spmv_core.limits.toml", "signoff/spmv_core.power.toml"]
 design  = "designs/spmv_core.json"
 
+# The top reads four lane layouts flat, so every tool gets three times its
+# usual time.
+patience = 3
+
 [vars]
 stage = "6_final"
 
