@@ -51,10 +51,11 @@ FOURSTATE_SUBSTITUTE ?=
 checks-all: check-fourstate check-scan-lane check-scan-core check-slvt check-idle-power check-ir-sum \
             check-flat-timing
 
-# No control output unknown after reset (Icarus, RTL)
+# No control output unknown after reset (Icarus, RTL, with the clock gate's
+# model that the unit tests use)
 check-fourstate:
 	$(PYTHON) scripts/fourstate_sim.py --design designs/spmv_core.json --bench tests/fourstate/fourstate_tb.sv \
-	  --models $(CHECK_MODELS) $(if $(FOURSTATE_SUBSTITUTE),--substitute $(FOURSTATE_SUBSTITUTE)) \
+	  --models tests/models/ICGx1_ASAP7_75t_R.sv $(CHECK_MODELS) $(if $(FOURSTATE_SUBSTITUTE),--substitute $(FOURSTATE_SUBSTITUTE)) \
 	  --build $(CHECKS)/fourstate
 
 # Scan shift through every chain
