@@ -267,6 +267,27 @@ cycle ``FMA_LATENCY``. ``fp32_add`` takes a and b in cycle 0 and returns y
 in cycle ``FP_ADD_LATENCY``, which must be at most 3. Their arithmetic is
 given in Beaune-SPMV Interface, section 11.
 
+2.6 Port latencies
+------------------
+
+In an idle tile each element below reaches its first output after a fixed
+number of cycles. Cycle 0 is the cycle in which the element is at the
+``elem_in`` pins, and the output is at its pins in the cycle given. The
+lane's share follows sections 2.1 and 2.3.
+
+==============================================  =============  ======  ======================================
+Element                                         Output         Cycle   At the lane pins
+==============================================  =============  ======  ======================================
+FENCE whose counted X elements have finished    ``elem_out``   6
+VRD of x, r or p                                ``elem_out``   9
+VRD of q                                        ``elem_out``   20      READQ beat in cycle 8, ``res_valid``
+                                                                       in 16
+X, then a FENCE of count 1 in the next cycle    ``elem_out``   22 + n  n is the longest of the column's
+                                                                       lengths in the four lanes (1 or more)
+DOT of count 0 with its upstream partial held   ``chain_out``  296     beats in cycles 9 to 264,
+                                                                       ``dot_valid`` in 284
+==============================================  =============  ======  ======================================
+
 3 Memories
 ==========
 
@@ -791,8 +812,7 @@ workload     1,800 random nonzeros, CLEAR, FENCE 0, four passes of 256 X
              rounding sweeps and FP32 special values through AXPY, SCALE and
              DOT, VRD of q behind an X of its row, X elements behind a DOT,
              LOAD of a second block, a core reset in the middle of a DOT and
-             513 nonzeros into each lane (overflow). It is the lane
-             partition's only run.
+             513 nonzeros into each lane (overflow)
 loop         accumulate loop figure from 64 X elements on one row against 64
              on distinct rows, hazard stalls 1 to 8 nonzeros apart, both rows
              of a sum word, empty columns, passes whose last column is empty
@@ -815,7 +835,7 @@ loopback     the tile's own SEND of p looped back through a 2-entry router
              buffer as 1,024 X elements, then FENCE 1024 and VRD of q
 idle         X elements 60 cycles apart, 16 isolated VRDs, 14 VRDs while the
              router holds its credits, a partial into an idle tile, a ring
-             read while idle
+             read while idle, every latency of section 2.6
 core_reset   reset while the router holds six elements, an X in the first
              cycle after reset, reset in mid-traffic, 4-cycle pulses with the
              router released a cycle early and late, a pulse between two ring
@@ -843,6 +863,8 @@ In every run the testbench also checks the following at the ports.
   it.
 - The figure limits of section 12 of Beaune-SPMV Interface hold in the
   workload, loop and chain runs.
+- Where a MARK gives a latency, the first output after the next element
+  comes exactly that many cycles after the element was at ``elem_in``.
 
 Each wait times out after 100,000 cycles and a run after 1,000,000, and a
 time-out fails the run. Each run replays the case folder of its name,
@@ -876,7 +898,8 @@ Op  Name          Payload and action
 11  LOOPBACK      [3:0] buffer entries (0 off), element out fed back to
                   element in as X elements of column index[7:0]
 12  MARK          [15:0] id, prints the id and the cycle for a figure,
-                  [31:16] X count for the accumulate loop figure
+                  [31:16] X count for the accumulate loop figure, [47:32]
+                  latency of the next element (0 for none)
 13  CHECK_IDLE    no output valid for the next 50 cycles
 14  ELEM_RAW      [47:0] element sent at once without a credit
 15  CHAIN_TIMED   as CHAIN, and its hop gives the chain hop figure
@@ -885,6 +908,9 @@ Op  Name          Payload and action
 Operations 8 to 15 act on the testbench alone. The runs together take
 under 40 s in Verilator, and each is one entry of the testbench's plusargs
 (``+test=NAME``). All 11 runs pass on the RTL with a queue depth of 32.
+The lane partition is tested in place, as ``u_lane0`` of the top's
+testbench, by the same 11 runs. The workload run comes first, because
+power and the bench figures are taken from it.
 
 Besides the testbench, a scan shift simulation runs through every chain and
 a short four-state simulation checks that no control output is unknown

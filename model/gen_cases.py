@@ -32,6 +32,13 @@ MAX_FINITE = 0x7F7FFFFF
 MIN_NORMAL = 0x00800000
 NEG_ZERO = 0x80000000
 
+# Latencies of an idle tile from elem_in to the first output (Beaune-SPMV Specification, section 2.6)
+FENCE_CYCLES    = 6
+VRD_BANK_CYCLES = 9
+VRD_Q_CYCLES    = 20
+X_FENCE_CYCLES  = 22
+DOT_CYCLES      = 296
+
 
 def f32(number):
     return struct.unpack("<I", struct.pack("<f", number))[0]
@@ -201,8 +208,11 @@ class Case:
     def idle(self, cycles):
         self.op(stim_word(STIM_IDLE, cycles))
 
-    def mark(self, number, count=0):
-        self.op(stim_word(STIM_MARK, (count << 16) | number))
+    def mark(self, number, count=0, latency=0):
+        # A timed element must find the tile idle and the elem_in pins free of the element before it.
+        if latency and self.words[-1] >> 60 not in (STIM_IDLE, STIM_WAIT_OUT, STIM_WAIT_CHAIN):
+            raise ValueError("MARK %d times an element that does not follow an idle time or a wait" % number)
+        self.op(stim_word(STIM_MARK, (latency << 32) | (count << 16) | number))
 
     def core_reset(self, cycles, offset=0, ring_edge=0, skew=0):
         self.op(stim_word(STIM_CORE_RESET, ((skew & 0xF) << 36) | (ring_edge << 32) | (offset << 16) | cycles))
@@ -304,7 +314,7 @@ def run_workload():
 
 
 # ============================================================================
-# Lane work beyond SpMV (workload run, the only run of the lane partition)
+# Lane work beyond SpMV (workload run)
 # ============================================================================
 
 NEAR_ONE = 0x3F800001
@@ -1234,7 +1244,8 @@ def run_loopback():
 def run_idle():
     case = Case("idle", 0x5708)
     rng = case.rng
-    case.load_block(small_block(rng, 32, 16, 3), range(32))
+    block = small_block(rng, 32, 16, 3)
+    case.load_block(block, range(32))
     case.clear()
     case.fence(0)
     case.wait_out()
@@ -1243,15 +1254,19 @@ def run_idle():
     for column in [rng.randrange(32) for _ in range(16)]:
         case.x(column, random_value(rng))
         case.idle(60)
+    case.mark(10, latency=FENCE_CYCLES)
     case.fence()
     case.wait_out()
 
-    # more isolated reads than router buffer slots
+    # more isolated reads than router buffer slots, each timed
     case.vwr(BANK_X, 17, random_value(rng))
+    case.idle(80)
     for k in range(12):
+        case.mark(11 + k, latency=VRD_Q_CYCLES)
         case.vrd(BANK_Q, rng.randrange(64))
         case.idle(80)
     for k in range(4):
+        case.mark(23 + k, latency=VRD_BANK_CYCLES)
         case.vrd(BANK_X, 17)
         case.idle(80)
     case.wait_out()
@@ -1268,10 +1283,11 @@ def run_idle():
     case.credit_mode(release=1)
     case.wait_out()
 
-    # upstream partial into an idle tile
+    # upstream partial into an idle tile, then a timed DOT that completes it
     case.idle(600)
     case.chain(9, random_value(rng, 2, 4))
     case.idle(600)
+    case.mark(27, latency=DOT_CYCLES)
     case.dot(9, BANK_Q, BANK_Q)
     case.wait_chain()
 
@@ -1283,6 +1299,16 @@ def run_idle():
         case.vrd(BANK_Q, row)
     case.wait_out()
     case.idle(200)
+
+    # an X with its FENCE right behind it, timed for columns whose longest lane holds 1, 2 and 3 nonzeros
+    for longest in (1, 2, 3):
+        column = next(column for column in range(32)
+                      if max(block.columns[(lane, column)][1] for lane in range(LANES)) == longest)
+        case.mark(27 + longest, latency=X_FENCE_CYCLES + longest)
+        case.x(column, random_value(rng))
+        case.fence(1)
+        case.wait_out()
+        case.idle(100)
     case.check_idle()
     case.end()
     return case

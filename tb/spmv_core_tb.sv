@@ -327,6 +327,9 @@ module spmv_core_tb;
   logic        chain_timed_pin;
   int          chain_hop_timed;
   int          chain_hop_least;
+  int          latency_expected;
+  longint      latency_start;
+  int          latency_mark;
 
   initial begin
     cycle               = 0;
@@ -343,6 +346,9 @@ module spmv_core_tb;
     spmv_closed         = 1'b0;
     chain_hop_timed     = -1;
     chain_hop_least     = -1;
+    latency_expected    = 0;
+    latency_start       = -1;
+    latency_mark        = 0;
     foreach (chain_in_pending[i]) begin
       chain_in_pending[i] = 1'b0;
       chain_in_timed[i]   = 1'b0;
@@ -418,6 +424,19 @@ module spmv_core_tb;
       end
       if (elem_in_data[47:45] == 3'd1)
         nz_sent++;
+    end
+
+    // Timed element, up to the first output after it
+    if (latency_expected > 0 && core_reset_acted && !outputs_cleared) begin
+      if (latency_start < 0) begin
+        if (elem_in_valid)
+          latency_start = cycle;
+      end else if (elem_out_valid || chain_out_valid) begin
+        if (cycle - latency_start != longint'(latency_expected))
+          error($sformatf("MARK %0d: expected the first output %0d cycles after the timed element at elem_in, seen after %0d",
+                          latency_mark, latency_expected, cycle - latency_start));
+        latency_expected = 0;
+      end
     end
 
     // Elements from the tile, compared in order
@@ -676,11 +695,17 @@ module spmv_core_tb;
   endtask
 
   // MARK 1 starts the SpMV measurement, so X elements sent before it are not counted, and MARK 2
-  // ends it, so later work leaves the figures alone.
-  task automatic mark(input int id, input int count);
+  // ends it, so later work leaves the figures alone. A MARK with a latency times the next element
+  // sent, which must find the tile idle.
+  task automatic mark(input int id, input int count, input int latency);
     $display("MARK %0d %0d", id, cycle);
     mark_cycle[id] = cycle;
     mark_count[id] = count;
+    if (latency_expected > 0)
+      error($sformatf("MARK %0d: the element timed by MARK %0d has seen no output yet", id, latency_mark));
+    latency_expected = latency;
+    latency_start    = -1;
+    latency_mark     = id;
     if (id == 1) begin
       first_x_cycle = -1;
       x_sent        = 0;
@@ -748,7 +773,7 @@ module spmv_core_tb;
           @(negedge clk);
         end
         OP_MARK:
-          mark(int'(word[15:0]), int'(word[31:16]));
+          mark(int'(word[15:0]), int'(word[31:16]), int'(word[47:32]));
         OP_CHECK_IDLE:
           check_idle();
         default: begin
@@ -872,6 +897,8 @@ module spmv_core_tb;
     repeat (DRAIN_CYCLES)
       @(negedge clk);
 
+    if (latency_expected > 0)
+      error($sformatf("MARK %0d: no output followed the timed element", latency_mark));
     if (rst_n && credits_held != INGRESS_DEPTH)
       error($sformatf("elem_in_credit: the router holds %0d credits at the end, expected %0d (entries never freed)",
                       credits_held, INGRESS_DEPTH));
