@@ -32,7 +32,19 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=loop",
+      "+test=chain",
+      "+test=cg",
+      "+test=limits",
+      "+test=order",
+      "+test=loopback",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/spmv_model.py",
