@@ -29,14 +29,16 @@ R4     spmv_core    sign-off          +0.056       0         +0.005  0         0
 
 Run I1 measured idle power on the placed netlists and decided the
 ingress's clock gate (16.09% of the workload's standard-cell power before,
-12.85% after, estimates). Run R3 was stopped at global route, and its
+12.85% after, estimates). Run B1 gave the testbench exact port latencies
+and the lane's bench all 11 runs, against mutants that survived runs R2
+and R4 (lane 28 of 30 and 19 of 20 caught, from 27 and 18). Run R3 was stopped at global route, and its
 figures are those before repair.
 
 The records are in this folder: s1_first_synthesis.rst (S1 and S2),
 p1_lane_placement.rst, p2_core_placement.rst, p3_lane_depth.rst,
 p4_core_outline.rst, p5_tree_adders.rst, r1_lane_route.rst,
-r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst and
-r4_core_signoff.rst. The README's picture, ``routed_core.png``, is drawn
+r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
+r4_core_signoff.rst and b1_mutant_survivors.rst. The README's picture, ``routed_core.png``, is drawn
 from the GDS of run R4 by ``make core-picture``. Sign-off
 figures of each recorded run are appended to signoff.csv by ``signoff run
 --record``.
