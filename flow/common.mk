@@ -3,6 +3,10 @@
 # Stage keys, tools and settings shared by every level
 # ============================================================================
 
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS      := 8
 PYTHON       := python3
