@@ -25,6 +25,10 @@ R1     spmv_lane    detailed route    -0.011       -0.035    -0.007  0         0
 R2     spmv_lane    sign-off          +0.013       0         +0.005  0         0    19,842  core 148.8 x 60.5
 R3     spmv_core    global route      -0.492       -14.575   -0.036  0         n/a  37,273  die 206.9 x 264.6
 R4     spmv_core    sign-off          +0.056       0         +0.005  0         0    37,271  die 206.9 x 264.6
+R5     spmv_lane    sign-off, clean   +0.013       0         +0.005  0         0    19,842  core 148.8 x 60.5
+                    checkout
+R5     spmv_core    sign-off, clean   +0.056       0         +0.005  0         0    37,271  die 206.9 x 264.6
+                    checkout
 =====  ===========  ================  ===========  ========  ======  ========  ===  ======  ===================
 
 Run I1 measured idle power on the placed netlists and decided the
@@ -38,7 +42,8 @@ The records are in this folder: s1_first_synthesis.rst (S1 and S2),
 p1_lane_placement.rst, p2_core_placement.rst, p3_lane_depth.rst,
 p4_core_outline.rst, p5_tree_adders.rst, r1_lane_route.rst,
 r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
-r4_core_signoff.rst and b1_mutant_survivors.rst. The README's picture, ``routed_core.png``, is drawn
-from the GDS of run R4 by ``make core-picture``. Sign-off
+r4_core_signoff.rst, b1_mutant_survivors.rst and r5_clean_signoff.rst. The README's picture, ``routed_core.png``, is drawn
+from the GDS of run R4 by ``make core-picture``. Run R5 is ``make
+signoff`` from a clean checkout, and it reproduced runs R2 and R4. Sign-off
 figures of each recorded run are appended to signoff.csv by ``signoff run
 --record``.

@@ -13,19 +13,21 @@ its own clock.
 ## Status
 
 The RTL is frozen at commit 07d5b70 (`doc/spec.rst`, section 12). Both levels are built from it
-to GDS on a die of 206.928 x 264.6 um. The lane passes sign-off (`SIGNOFF PASS spmv_lane`, run
-R2). The top passes every sign-off check but the static IR drop (run R4), so the design is not
-signed off. Sign-off takes each lane's whole current at one node at the lane's centre and reads
-2.27% of VDD there against the top's share of 2%, while the top's own cells see at most 1.40%.
-That row stands in `signoff/pending` as a fault of the command, and the project's own check of
-both levels' drops added together (2.82% against 3% a rail) stands in for it. Open items are
-listed in `signoff/pending`.
+to GDS on a die of 206.928 x 264.6 um, and `make signoff` rebuilds and judges them from a clean
+checkout (run R5). The lane passes sign-off (`SIGNOFF PASS spmv_lane`). The top passes every
+sign-off check but the static IR drop, so the design is not signed off. Sign-off takes each
+lane's whole current at one node at the lane's centre and reads 2.27% of VDD there against the
+top's share of 2%, while the top's own cells see at most 1.40%. Version 1.6d of the command
+reads the same figure in run R5. That row stands in `signoff/pending` as
+a fault of the command, and the project's own check of both levels' drops added together (2.82%
+against 3% a rail) stands in for it. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification with the measured figure and the run that
 gave it. Sign-off figures come from `signoff run` on each level (runs R2 and R4, recorded in
 `runs/signoff.csv`), and the project's own checks ran on the sign-off layouts and parasitics.
+Run R5 rebuilt both levels from a clean checkout and gave the same figures.
 Figures that rest on the typical-only SRAM views, power and IR drop among them, are estimates.
 
 | Target | Specification | Measured | Run |
@@ -52,7 +54,8 @@ Figures that rest on the typical-only SRAM views, power and IR drop among them, 
 The project's own scripts cover what `signoff` does not measure: a four-state simulation of the
 RTL in Icarus, scan shift through every chain, the SLVT share, idle power against the workload,
 the sum of both levels' IR drops and flat timing across the hierarchy (`make checks-all`). On the
-sign-off layouts and parasitics of runs R2 and R4 every one of them passes. The top's core scan
+sign-off layouts and parasitics of runs R2 and R4 every one of them passes, and again on those
+of run R5. The top's core scan
 chains are longer than planned, which stands in `signoff/pending` under a key without a colon.
 
 ## Use
@@ -71,10 +74,10 @@ sign-off is the installed `signoff` command, which the project needs and does no
 | `make checks-all` | the project's own checks beside sign-off (`CHECK_STAGE=place` for the placed design) |
 | `make core-picture` | the layout picture above, from the top's GDS |
 
-Runs R2 and R4 were made with the stage targets and the two `signoff run` commands one after the
-other, on one checkout. `make signoff` chains the same targets and commands, and has not yet been
-run in one piece from a clean checkout. Every stage uses 8 threads, since the results repeat
-exactly only at a fixed thread count.
+Run R5 is `make signoff` in one piece from a clean checkout of commit 1d71685, with an empty
+`build/`. It took 3 h 51 min at 8 threads, 2 h 23 min of it in layout. Every stage uses 8 threads, since the results repeat
+exactly only at a fixed thread count. `FLOW_HOME` and `PDK_ROOT` default to the installed flow
+and kit.
 
 `build/` holds every result and can be a link to a cache folder. Stages rebuild when the content
 of their inputs changes.
