@@ -80,3 +80,9 @@ max    = 7
 [[goal]]
 figure = "bench_chain_hop_cycles"
 max    = 6
+
+# Outline at RTL freeze: the four lanes and the top region at 48%,
+# 206.928 x 264.6 um, with one 8-site column of width to spare
+[[goal]]
+figure = "die_area_um2"
+max    = 54870

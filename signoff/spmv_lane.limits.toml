@@ -30,3 +30,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the lane at 54%, 148.824 x 60.48 um, with one
+# 8-site column of width to spare
+[[goal]]
+figure = "die_area_um2"
+max    = 9030
