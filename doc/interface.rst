@@ -207,7 +207,7 @@ X, NZ, COL, CLEAR, LOAD         lanes
 VWR, VRD of x, r or p           banks (VRD also the egress)
 VRD of q                        lanes, egress
 AXPY, SCALE, DOT                lanes, banks
-FENCE                           egress
+FENCE                           lanes (its reply the egress)
 SEND                            banks, egress
 ==============================  ============================
 
@@ -222,11 +222,13 @@ resources has finished, with two exceptions:
    since the previous closer took its count (X elements that left before the
    closer arrived count too). When more X elements than ``count`` have
    already left, the closer takes only its count, and the rest count for
-   the next closer. Later X elements then wait. The closer starts when
-   its counted X elements have finished in every lane. A DOT then runs on
-   the lanes and banks, and X elements wait until it finishes. A FENCE hands
-   its reply to the egress at once (a 4-bit count of owed replies) and
-   leaves the slot, so X elements never wait for the egress.
+   the next closer. Later X elements then wait. The closer starts once its
+   count has been met and every earlier element that uses the lanes has
+   finished, which includes X elements that it did not count. A DOT also
+   waits for the banks, then runs on the lanes and banks, and X elements
+   wait until it finishes. A FENCE hands its reply to the egress when it
+   starts (a 4-bit count of owed replies) and leaves the slot, so X
+   elements never wait for the egress.
 
 Non-X elements behind an occupied closer slot wait until the slot is empty,
 and a second closer waits in the queue until then. As a consequence of the
@@ -236,6 +238,16 @@ has finished. The egress sends in start order. A FENCE reply goes out after
 every VRD reply and SEND element that started before the FENCE's hand-off,
 and no VRD or SEND starts while a FENCE reply is owed. VRD replies wait in a
 4-entry result queue, and a VRD does not start while that queue is full.
+
+A FENCE reply therefore leaves only after every earlier X, NZ, COL, CLEAR,
+LOAD, vector pass and VRD of q has finished, and after the output of every
+earlier VRD and SEND. An AXPY or SCALE has finished when its last result
+has been taken for its bank write, and a DOT when its local total has
+reached the chain adder (its chain result can leave later). A FENCE does
+not wait for a VWR, but every later element that reads the banks does. The
+STATUS in the reply holds every status event of the elements that finished
+before it. The latencies of a FENCE right behind a CLEAR or a vector pass
+are given in Beaune-SPMV Specification, section 2.6.
 
 5.2 Requests that meet
 ----------------------
@@ -251,6 +263,10 @@ one lane row in flight twice           the walk stalls the later nonzero until t
                                        sum is written
 X right behind CLEAR                   the X waits until the CLEAR has finished
 X arriving during a vector pass        the X waits until the pass has finished
+FENCE right behind CLEAR, LOAD or a    the reply waits until the command has finished
+vector pass
+FENCE behind X elements that it does   the reply waits until those X elements have finished
+not count                              in every lane
 VRD of q right behind an X of its row  the reply includes that X's product
 NZ while a column is being walked      the NZ waits until the lanes are idle
 COL for a column with X queued         the COL waits for every earlier X, so queued X elements
@@ -501,8 +517,8 @@ spmv_nonzeros               4 x 1800, the nonzeros multiplied in the workload ru
                             over one random 1,800-nonzero block, at most 512 in a lane)
 spmv_cycles                 core cycles from the first accepted X element of the four passes to
                             the FENCE reply (count 1024) at ``elem_out``. The X elements arrive at
-                            the router's full rate after CLEAR and a FENCE of count 0 whose reply
-                            has returned
+                            the router's full rate after CLEAR and a FENCE of count 0, whose reply
+                            shows that the CLEAR has finished
 accumulate_loop_cycles      cycles from a sum read to the first cycle in which a read of the same
                             lane row returns the new sum, which is the spacing between two
                             nonzeros of one lane row that follow each other in the walk. The loop

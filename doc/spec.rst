@@ -270,10 +270,10 @@ given in Beaune-SPMV Interface, section 11.
 2.6 Port latencies
 ------------------
 
-In an idle tile each element below reaches its first output after a fixed
-number of cycles. Cycle 0 is the cycle in which the element is at the
-``elem_in`` pins, and the output is at its pins in the cycle given. The
-lane's share follows sections 2.1 and 2.3.
+In an idle tile each element below, with any command named ahead of it,
+reaches its first output after a fixed number of cycles. Cycle 0 is the
+cycle in which the element is at the ``elem_in`` pins, and the output is at
+its pins in the cycle given. The lane's share follows sections 2.1 and 2.3.
 
 ==============================================  =============  ======  ======================================
 Element                                         Output         Cycle   At the lane pins
@@ -286,7 +286,15 @@ X, then a FENCE of count 1 in the next cycle    ``elem_out``   22 + n  n is the 
                                                                        lengths in the four lanes (1 or more)
 DOT of count 0 with its upstream partial held   ``chain_out``  296     beats in cycles 9 to 264,
                                                                        ``dot_valid`` in 284
+FENCE of count 0 in the cycle after a CLEAR     ``elem_out``   270     beats in cycles 7 to 262
+FENCE of count 0 in the cycle after a SCALE     ``elem_out``   276     beats in cycles 7 to 262,
+into another bank                                                      last ``res_valid`` in 270
+FENCE of count 0 in the cycle after an AXPY     ``elem_out``   531     beats in odd cycles 7 to 517,
+into its own b                                                         last ``res_valid`` in 525
 ==============================================  =============  ======  ======================================
+
+A FENCE starts only once the lanes are quiet, so its reply follows the
+last beat of a CLEAR by 8 cycles and the last result of a pass by 6.
 
 3 Memories
 ==========
@@ -835,7 +843,8 @@ loopback     the tile's own SEND of p looped back through a 2-entry router
              buffer as 1,024 X elements, then FENCE 1024 and VRD of q
 idle         X elements 60 cycles apart, 16 isolated VRDs, 14 VRDs while the
              router holds its credits, a partial into an idle tile, a ring
-             read while idle, every latency of section 2.6
+             read while idle, a FENCE right behind CLEAR, SCALE and AXPY,
+             every latency of section 2.6
 core_reset   reset while the router holds six elements, an X in the first
              cycle after reset, reset in mid-traffic, 4-cycle pulses with the
              router released a cycle early and late, a pulse between two ring

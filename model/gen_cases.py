@@ -33,11 +33,14 @@ MIN_NORMAL = 0x00800000
 NEG_ZERO = 0x80000000
 
 # Latencies of an idle tile from elem_in to the first output (Beaune-SPMV Specification, section 2.6)
-FENCE_CYCLES    = 6
-VRD_BANK_CYCLES = 9
-VRD_Q_CYCLES    = 20
-X_FENCE_CYCLES  = 22
-DOT_CYCLES      = 296
+FENCE_CYCLES       = 6
+VRD_BANK_CYCLES    = 9
+VRD_Q_CYCLES       = 20
+X_FENCE_CYCLES     = 22
+DOT_CYCLES         = 296
+CLEAR_FENCE_CYCLES = 270
+SCALE_FENCE_CYCLES = 276
+AXPY_FENCE_CYCLES  = 531
 
 
 def f32(number):
@@ -210,6 +213,7 @@ class Case:
 
     def mark(self, number, count=0, latency=0):
         # A timed element must find the tile idle and the elem_in pins free of the element before it.
+        # With a latency, count is the number of elements sent back to back ahead of the timed one.
         if latency and self.words[-1] >> 60 not in (STIM_IDLE, STIM_WAIT_OUT, STIM_WAIT_CHAIN):
             raise ValueError("MARK %d times an element that does not follow an idle time or a wait" % number)
         self.op(stim_word(STIM_MARK, (latency << 32) | (count << 16) | number))
@@ -1309,6 +1313,24 @@ def run_idle():
         case.fence(1)
         case.wait_out()
         case.idle(100)
+
+    # a FENCE of count 0 in the cycle after a CLEAR, a SCALE and an AXPY into its own b, timed from
+    # the FENCE, whose reply waits for the whole command
+    case.mark(31, count=1, latency=CLEAR_FENCE_CYCLES)
+    case.clear()
+    case.fence(0)
+    case.wait_out()
+    case.idle(100)
+    case.mark(32, count=1, latency=SCALE_FENCE_CYCLES)
+    case.scale(f32(1.0), BANK_Q, BANK_R)
+    case.fence(0)
+    case.wait_out()
+    case.idle(100)
+    case.mark(33, count=1, latency=AXPY_FENCE_CYCLES)
+    case.axpy(f32(2.0), BANK_Q, BANK_R, BANK_R)
+    case.fence(0)
+    case.wait_out()
+    case.idle(100)
     case.check_idle()
     case.end()
     return case

@@ -194,7 +194,9 @@ class Tile:
         self.chain = []
         self.ring = []
 
-        self.window_writes = set()
+        self.window_writes = {}
+        self.write_number = 0
+        self.fence_points = []
         self.confirmed_out = 0
         self.confirmed_chain = 0
         self._reset_core_registers()
@@ -212,13 +214,17 @@ class Tile:
     # ------------------------------------------------------------------
     # Memory access
     # ------------------------------------------------------------------
+    def _note_write(self, word):
+        self.write_number += 1
+        self.window_writes[word] = self.write_number
+
     def _write_sum(self, lane, row, value):
         self.sum[lane][row] = value
-        self.window_writes.add(("sum", lane, row >> 1))
+        self._note_write(("sum", lane, row >> 1))
 
     def _write_bank(self, bank, index, value):
         self.bank[bank][index] = value
-        self.window_writes.add(("bank", bank, index >> 2))
+        self._note_write(("bank", bank, index >> 2))
 
     def _read_operand(self, code, lane, row):
         if code == BANK_Q:
@@ -292,7 +298,7 @@ class Tile:
             return
         n = self.pointer[lane]
         self.nonzero[lane][n] = (value, row, end)
-        self.window_writes.add(("nonzero", lane, n))
+        self._note_write(("nonzero", lane, n))
         self.pointer[lane] = n + 1
 
     def _col(self, lane, column, start, length):
@@ -301,7 +307,7 @@ class Tile:
         if start + length > NZ_CAPACITY:
             raise ModelError("column %d wraps the nonzero store" % column)
         self.column[lane][column] = (start, length)
-        self.window_writes.add(("column", lane, column))
+        self._note_write(("column", lane, column))
 
     def _vwr(self, bank, index, value):
         if bank == BANK_Q:
@@ -380,8 +386,11 @@ class Tile:
         self.counted = 0
 
     def _run_closer(self, tag, opcode, operands, data):
+        # A FENCE reply waits until every earlier element that uses the lanes has finished, so every sum,
+        # nonzero and column write ahead of it is done once the reply is seen. Bank writes are not covered.
         if opcode == OP_FENCE:
             self._emit(element(tag, self.status))
+            self.fence_points.append((len(self.out), self.write_number))
             return
 
         a = (operands >> 2) & 3
@@ -474,9 +483,19 @@ class Tile:
     # Resets
     # ------------------------------------------------------------------
     def settle(self):
-        self.window_writes = set()
+        self.window_writes = {}
+        self.fence_points = []
         self.confirmed_out = len(self.out)
         self.confirmed_chain = len(self.chain)
+
+    def out_seen(self, count):
+        # FENCE replies among the first count elements out end the window of the lane writes ahead of them
+        while self.fence_points and self.fence_points[0][0] <= count:
+            _, last = self.fence_points.pop(0)
+            self.window_writes = {word: number for word, number in self.window_writes.items()
+                                  if word[0] == "bank" or number > last}
+        if count == len(self.out):
+            self.confirmed_out = count
 
     def core_reset(self):
         if len(self.out) > self.confirmed_out:
@@ -496,7 +515,8 @@ class Tile:
                 self.nonzero[unit][address] = None
             else:
                 self.column[unit][address] = None
-        self.window_writes = set()
+        self.window_writes = {}
+        self.fence_points = []
 
         # config is resent by the ring node after the reset
         self._reset_core_registers()
@@ -535,8 +555,7 @@ class Stimulus:
             tile.element_without_credit(payload & ((1 << 48) - 1))
         elif op == STIM_WAIT_OUT:
             self._wait(payload & 0xFFFF, len(tile.out), "element out")
-            if payload & 0xFFFF == len(tile.out):
-                tile.confirmed_out = len(tile.out)
+            tile.out_seen(payload & 0xFFFF)
         elif op in (STIM_CHAIN, STIM_CHAIN_TIMED):
             tile.chain_in((payload >> 32) & 0xF, payload & 0xFFFFFFFF)
         elif op == STIM_RING:

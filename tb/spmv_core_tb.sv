@@ -328,6 +328,7 @@ module spmv_core_tb;
   int          chain_hop_timed;
   int          chain_hop_least;
   int          latency_expected;
+  int          latency_ahead;
   longint      latency_start;
   int          latency_mark;
 
@@ -347,6 +348,7 @@ module spmv_core_tb;
     chain_hop_timed     = -1;
     chain_hop_least     = -1;
     latency_expected    = 0;
+    latency_ahead       = 0;
     latency_start       = -1;
     latency_mark        = 0;
     foreach (chain_in_pending[i]) begin
@@ -429,7 +431,9 @@ module spmv_core_tb;
     // Timed element, up to the first output after it
     if (latency_expected > 0 && core_reset_acted && !outputs_cleared) begin
       if (latency_start < 0) begin
-        if (elem_in_valid)
+        if (elem_in_valid && latency_ahead > 0)
+          latency_ahead--;
+        else if (elem_in_valid)
           latency_start = cycle;
       end else if (elem_out_valid || chain_out_valid) begin
         if (cycle - latency_start != longint'(latency_expected))
@@ -696,7 +700,7 @@ module spmv_core_tb;
 
   // MARK 1 starts the SpMV measurement, so X elements sent before it are not counted, and MARK 2
   // ends it, so later work leaves the figures alone. A MARK with a latency times the next element
-  // sent, which must find the tile idle.
+  // sent, which must find the tile idle, or the element that follows count others sent back to back.
   task automatic mark(input int id, input int count, input int latency);
     $display("MARK %0d %0d", id, cycle);
     mark_cycle[id] = cycle;
@@ -704,6 +708,7 @@ module spmv_core_tb;
     if (latency_expected > 0)
       error($sformatf("MARK %0d: the element timed by MARK %0d has seen no output yet", id, latency_mark));
     latency_expected = latency;
+    latency_ahead    = latency > 0 ? count : 0;
     latency_start    = -1;
     latency_mark     = id;
     if (id == 1) begin

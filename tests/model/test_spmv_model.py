@@ -109,6 +109,27 @@ except ModelError:
 
 
 # ============================================================================
+# FENCE reply: lane writes ahead of it are done once it is seen
+# ============================================================================
+
+def fenced_reset(words, seen):
+    tile = Tile()
+    tile.settle()
+    feed(tile, words)
+    tile.out_seen(len(tile.out) if seen else 0)
+    tile.core_reset()
+    return tile
+
+tile = fenced_reset([clear_element(), vwr_element(BANK_X, 4, f32(1.0)), fence_element(0)], True)
+check("sum clear kept over a reset after the reply", tile.sum[0][0], 0)
+check("bank write undefined after the reply", tile.bank[BANK_X][4], None)
+tile = fenced_reset([clear_element()], False)
+check("sum clear undefined without a reply", tile.sum[0][0], None)
+tile = fenced_reset([fence_element(0), clear_element()], True)
+check("sum clear behind the reply undefined", tile.sum[0][0], None)
+
+
+# ============================================================================
 # Ring node
 # ============================================================================
 
