@@ -26,8 +26,8 @@ The findings are listed below, each with the run or check that covers it.
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 | R2   | The X elements of one pass come from       | medium   | DOT and FENCE carry the X count of | order (DOT and FENCE ahead of  |
 |      | several tiles. A late X arrives after the  |          | their pass, leave the queue at     | their last X elements), cg     |
-|      | DOT, so the DOT misses its term and the    |          | once and start when that many X    | (DOT p.q ahead of its last 16  |
-|      | next q carries a stale one.                |          | elements have finished.            | X elements)                    |
+|      | DOT, so the DOT misses its term and the    |          | once and start when those X and    | (DOT p.q ahead of its last 16  |
+|      | next q carries a stale one.                |          | all earlier lane work have ended.  | X elements)                    |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 | R3   | Two tiles each queue a SEND and then a     | medium   | An X never waits for the egress,   | loopback (own SEND looped back |
 |      | FENCE. Each FENCE waits for its SEND, each |          | because a FENCE hands its reply    | through a 2-entry buffer, then |
