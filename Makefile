@@ -64,6 +64,7 @@ help:
 	@echo "Lane partition:  lane-synth lane-floorplan lane-pdn lane-place lane-views lane-check"
 	@echo "Top level:       core-synth core-early"
 	@echo "Sign-off:        layout (both levels to GDS and views), signoff (layout, sign-off runs, own checks)"
+	@echo "Pictures:        core-picture lane-picture (README layouts from the final databases)"
 	@echo "Integration:     ci (model, bench, coverage, mutants, lane through global placement, early sign-off), synth"
 	@echo "Options:         SPMV_STUB=DIR (stand-in spmv_lane.sv and spmv_core.sv)"
 	@echo "                 SPMV_LANE_WIDTH=UM (fixed lane width), LANE_VIEW_SOURCE=STAGE"

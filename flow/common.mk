@@ -50,3 +50,18 @@ define run_openroad
 	@echo "openroad $(notdir $(2)) > $(3)"
 	@env $(1) $(OPENROAD) $(2) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 endef
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+# $(call layout_picture,DATABASE,DESIGN,PNG,OPTIONS)
+# A picture reads the database the build holds and never asks for it to be
+# made, because a missing or stale key would start the flow from synthesis.
+PICTURE_DIR ?= $(BUILD)/pictures
+
+define layout_picture
+	@test -f $(1) || { echo "layout picture: no $(1)"; exit 1; }
+	$(call run_openroad,PICTURE_ODB=$(1) PICTURE_CELLS=$(PICTURE_DIR)/$(2)_cells.txt,flow/pnr/layout_cells.tcl,$(PICTURE_DIR)/$(2)_cells.log)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/$(2)_cells.txt $(3) $(4)
+endef

@@ -188,11 +188,11 @@ $(CORE_VIEWS) &: $(CORE_PNR)/keys/views | $(CORE_PNR)/6_final.odb
 	$(call run_openroad,$(CORE_ENV) SPMV_VIEW_CORNER=typical,flow/pnr/core_views.tcl,$(CORE_PNR)/logs/7_views_TT.log)
 	$(call run_openroad,$(CORE_ENV) SPMV_VIEW_CORNER=fast,flow/pnr/core_views.tcl,$(CORE_PNR)/logs/7_views_FF.log)
 
-# Picture of the routed top for the README, M2 to M5 drawn
+# Picture of the routed top for the README. The strip share is the one in
+# core_floorplan.tcl.
 .PHONY: core-picture
-core-picture: $(CORE_PNR)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_GDS=$< PICTURE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  PICTURE_PNG=runs/routed_core.png klayout -zz -r scripts/layout_picture.py
+core-picture:
+	$(call layout_picture,$(CORE_PNR)/6_final.odb,spmv_core,runs/routed_core.png,--strip 0.04)
 
 # Floorplan and scan targets on the placed top
 core-check: $(CORE_PNR)/4_place.odb

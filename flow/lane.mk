@@ -126,6 +126,11 @@ lane-check: $(LANE)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --design spmv_lane --def $(LANE)/4_place.def \
 	  --record $(LANE)/4_place.json --limits signoff/spmv_lane.limits.toml --lef $(LANE_LEFS)
 
+# Picture of the routed lane for the README
+.PHONY: lane-picture
+lane-picture:
+	$(call layout_picture,$(LANE)/6_final.odb,spmv_lane,runs/routed_lane.png)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

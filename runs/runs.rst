@@ -42,8 +42,9 @@ The records are in this folder: s1_first_synthesis.rst (S1 and S2),
 p1_lane_placement.rst, p2_core_placement.rst, p3_lane_depth.rst,
 p4_core_outline.rst, p5_tree_adders.rst, r1_lane_route.rst,
 r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
-r4_core_signoff.rst, b1_mutant_survivors.rst and r5_clean_signoff.rst. The README's picture, ``routed_core.png``, is drawn
-from the GDS of run R4 by ``make core-picture``. Run R5 is ``make
+r4_core_signoff.rst, b1_mutant_survivors.rst and r5_clean_signoff.rst. The README's pictures, ``routed_core.png`` and
+``routed_lane.png``, are drawn from the final databases of run R5 by ``make
+core-picture`` and ``make lane-picture``. Run R5 is ``make
 signoff`` from a clean checkout, and it reproduced runs R2 and R4. Sign-off
 figures of each recorded run are appended to signoff.csv by ``signoff run
 --record``.

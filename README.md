@@ -8,7 +8,13 @@ fused multiply-add a cycle, and the tile's x, r and p vectors in three SRAM bank
 a reduction chain from north to south, and configuration arrives over an 8-bit register ring on
 its own clock.
 
-![Routed top level, M2 to M5](runs/routed_core.png)
+![Routed top level of run R5, cells coloured by unit](runs/routed_core.png)
+
+<img src="runs/routed_lane.png" width="720" alt="Routed lane partition of run R5, cells coloured by unit">
+
+The pictures show the routed top level and one lane partition of run R5, with each standard
+cell coloured by its unit. They are drawn from the final databases by `make core-picture` and
+`make lane-picture`.
 
 ## Status
 
@@ -72,7 +78,7 @@ sign-off is the installed `signoff` command, which the project needs and does no
 | `make lane-final lane-views`, `make core-final core-views` | one level's layout and views |
 | `make core-check` | the floorplan check on the placed top |
 | `make checks-all` | the project's own checks beside sign-off (`CHECK_STAGE=place` for the placed design) |
-| `make core-picture` | the layout picture above, from the top's GDS |
+| `make core-picture`, `make lane-picture` | the layout pictures above, from each level's final database |
 
 Run R5 is `make signoff` in one piece from a clean checkout of commit 1d71685, with an empty
 `build/`. It took 3 h 51 min at 8 threads, 2 h 23 min of it in layout. Every stage uses 8 threads, since the results repeat
