@@ -601,38 +601,122 @@ only.
 6 Power grid
 ============
 
+6.1 Grid
+--------
+
 The lane grid has M1 and M2 rails on the cell rows and vertical M5 and
 horizontal M6 straps on a 5.4 um pitch, and the M6 straps run to the
-lane's edges as its supply pins. The top has the same rails and M5 and
-M6 straps in its region, vertical M7 straps (0.544 um wide, 10.8 um
-pitch) over the whole die that land on the lanes' M6 straps, and a mesh
-of horizontal M8 and vertical M9 straps. Each macro is connected through
-its M4 supply rails to the M5 straps over it.
+lane's edges as its supply pins. The top has the same rails and M5 and M6
+straps in its region, vertical M7 straps, and a mesh of horizontal M8 and
+vertical M9 straps. Each vector bank is connected through its M4 supply
+rails to the M5 straps over it.
 
-The mesh is fed from a bump array on M9, with VDD and VSS bumps
-alternating on a 50 um square pitch. The mesh straps are 1.6 um wide on a
-10 um pitch, with one VDD and one VSS strap 5 um apart centred on every
-bump row (M8) and column (M9). The array is centred on the outline that
-revision B leaves (the west 96% of the width), so the same bumps serve
-both revisions and none lies over the strip. In run P5 it has 4 columns
-(x = 24.12, 74.12, 124.12 and 174.12 um) and 5 rows (y = 32.3, 82.3,
-132.3, 182.3 and 232.3 um), which is 20 bumps, 10 for each net, with a
-VDD bump at the south-west corner. Every point of the die is within 89 um
-of a VDD bump and 81 um of a VSS bump. Each bump feeds the mesh through
-the M9 straps of its net under its 16 um pad, at three points 6 um apart
-along each strap, which gives 60 feed points for each net. The power grid
-stage writes them for the sign-off configuration. The macros alone draw an
-estimated 46 mW (4 x 8.5 mW in the lanes and 12 mW at the top), which is
-66 mA at 0.7 V or 6.6 mA a VDD bump, and the standard-cell power of the
-workload run adds to it.
+The straps of the top are listed below. M7 carries no top signal over a
+lane and M8 and M9 carry none at all, so the grid takes most of those
+layers there.
+
+======  ==================  ============  ===============  ====================================
+Layer   Where               Width (um)    Pitch (um)       Connects
+======  ==================  ============  ===============  ====================================
+M7      top region          0.544         10.8 a net       M6 straps below, M8 above
+M7      over each lane      0.544         2.7 a net        the lane's M6 supply pins, M8 above
+M8      whole die           1.7           5.556 a pair     M7 below, M9 above
+M9      whole die           1.7           5.556 a pair     M8 below, the bumps above
+======  ==================  ============  ===============  ====================================
+
+Over a lane the M7 straps of each net stand 2.7 um apart, so a strap of
+each net crosses a lane's M6 pins within 1.35 um of any point, and each M7
+run to the next M8 strap of its net is at most 2.8 um. The mesh pairs are
+4.5 to the bump pitch, so a strap of each net lies on the centre of every
+bump of that net and three of them run under its pad. The 1.08 um gap
+between the 1.7 um straps meets the wide-metal spacing of 1.0 um.
+
+6.2 Bumps
+---------
+
+The lanes draw about 85% of the tile's current (4 x 29.15 mW of 137.8 mW
+in run R5), so the bumps follow the lanes. They stand in one row on each
+lane's centre line, and each row holds both nets, VDD and VSS alternating
+at the bump pitch. A lane's centre lies midway between a VDD and a VSS
+bump, so both nets have a bump 12.5 um from it. The columns repeat at the
+pitch east and west of the lane centre as far as the outline that
+revision B leaves, so the same bumps serve both revisions and none lies
+over the strip.
+
+The bump array is given below, in the positions of the floorplan of run
+R5.
+
+=============  ============================================================
+Item           Value
+=============  ============================================================
+Pad            16 x 16 um on M9
+Pitch          25 um along a row
+Rows           y = 30.816, 98.448, 166.128 and 233.808 um (the lane centres)
+VDD columns    x = 14.504, 64.504, 114.504 and 164.504 um
+VSS columns    x = 39.504, 89.504, 139.504 and 189.504 um
+Bumps          32, 16 for each net
+East edge      197.504 um, clear of revision B's edge at 198.651 um
+Feed points    5 points 3 um apart on each of the 3 straps under a pad,
+               240 for each net
+=============  ============================================================
+
+The pitch is set by the drop budget. The top's share of 2.0% is divided
+as 0.5% for the spread of a bump's current through the M8 and M9 mesh,
+and the rest for the M7 straps, the vias down to the lanes' pins and the
+top's own cells. A net's straps cover 1.7/5.556 of each mesh layer, which
+gives a sheet resistance of 1.31 ohm a square for each net from sign-off's
+0.401 ohm a square. The tile draws 197 mA a net at 0.7 V over 54,753 um2.
+A bump that serves an area A at that density carries a current I, and the
+drop from its pad (radius a = 8 um) to the edge of an equal circle
+(radius b) is I R (ln(b/a) - 1/2) / 2 pi. The table gives this estimate
+for three pitches, with rows on the lane centre lines 67.68 um apart.
+
+=============  ===============  ============  ================
+Pitch (um)     A a bump (um2)   I (mA)        Mesh drop
+=============  ===============  ============  ================
+50             6,768            24.4          0.91%
+37.5           5,076            18.3          0.61%
+25             3,384            12.2          0.33%
+=============  ===============  ============  ================
+
+Only the 25 um pitch stays within the mesh share, so it is used.
+
+6.3 Drop
+--------
 
 The static IR drop limit is 3% a rail. The lane is analysed with ideal
-supplies at its M6 pins and the top with the lanes' pins as loads, and the
-two drops add, so the limit is shared as 1.0% in the lane and 2.0% at the
-top. The lane's share is the smaller because the top's M7 stripes cross
-its M6 straps along the whole lane, so a lane current has a short path to
-the top grid, while the top carries the current of all four lanes from the
-bumps.
+supplies at its M6 pins and the top with the lanes as loads, and the two
+drops add, so the limit is shared as 1.0% in the lane and 2.0% at the
+top. The lane's share is the smaller because the top's M7 straps cross
+its M6 pins along the whole lane, while the top carries the current of
+all four lanes from the bumps.
+
+The power that the drop analysis draws is sign-off's power of the
+workload run. For each SRAM macro it counts the macro's own view at the
+workload's activity (the clock pin's internal energy and the leakage of
+the typical-only Liberty) and adds the specification's estimate for that
+macro on top. The table gives the split in run R5.
+
+===========================  ==========  ==========  ===========  ==========
+Item                         Count       View (mW)   Estimate     Total (mW)
+                                                     (mW)
+===========================  ==========  ==========  ===========  ==========
+Nonzero bank, 256x64         2 a lane    2.36        2.5          4.86
+Column table, 256x32         1 a lane    2.35        1.5          3.85
+Sum bank, 128x64 two-port    1 a lane    4.57        2.0          6.57
+Lane standard cells          1 a lane                             9.01
+Lane                         4                                    29.15
+Vector bank, 256x128         3           1.19        4.0          5.19
+Top standard cells                                                5.64
+Tile                                                              137.8
+===========================  ==========  ==========  ===========  ==========
+
+The macros' estimates add to 46 mW (4 x 8.5 mW in the lanes and 12 mW at
+the top) and their views to 50.1 mW, so the macros draw 96.1 mW of the
+tile's 137.8 mW in the analysis, and every lane is drawn with the power
+of the lane's own run. Both figures rest on typical-only views and are
+estimates. The top's drop is 0.69% on VDD and 0.81% on VSS in run G1,
+whose grid is this section's.
 
 7 Clock gating
 ==============
@@ -721,9 +805,18 @@ chain ends on the first stage of a synchronizer, which the stitching moves
 back from the end, so ``scan_out`` never shows a value captured from an
 asynchronous input.
 
-The top's core chains are longer than the 1,000 flops of the plan, because
-the top holds about twice its planned cells (5,344 core flops in run P5).
-At the 10 ns shift clock a chain of 1,336 flops loads in 13.4 us.
+The shift time is set by the longest chain, so the chain length is
+derived from the flop counts. The core domain holds 16,580 flops (4 x 2,809
+in the lanes and 5,344 at the top, runs P3 and P5) on the 20 core chains
+that the 21 scan ports leave beside the ring chain, so a balanced chain
+holds 829 flops and loads in 8.3 us at the 10 ns shift clock. That figure is
+the longest chain allowed, and the floorplan check and the scan shift
+check hold every chain to it. The lane chains meet it. The top's core
+chains hold 1,336 flops, because the lane chains are wired straight to
+their pins and the top's own 5,344 core flops
+then have only four chains, which load in 13.4 us. Balancing needs the
+lane chains to run on through top flops before they reach their pins,
+which is a change to the plan's scan structure that has not been made.
 
 9 Throughput
 ============
@@ -802,8 +895,8 @@ mode they carry no data and keep the functional split (0.647 ns).
 10.4 IR drop and bumps
 ----------------------
 
-The IR split (1.0% lane, 2.0% top) and the bump array are derived in
-section 6.
+The IR split (1.0% lane, 2.0% top) is given in section 6.3 and the bump
+array and its pitch in section 6.2.
 
 11 Verification
 ===============

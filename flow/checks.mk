@@ -58,17 +58,20 @@ check-fourstate:
 	  --models tests/models/ICGx1_ASAP7_75t_R.sv $(CHECK_MODELS) $(if $(FOURSTATE_SUBSTITUTE),--substitute $(FOURSTATE_SUBSTITUTE)) \
 	  --build $(CHECKS)/fourstate
 
-# Scan shift through every chain
+# Scan shift through every chain, each at most the specification's longest
+# chain (section 8)
+SCAN_CHAIN_FLOPS := 829
+
 check-scan-lane: $(CHECK_CELLS)
 	$(PYTHON) scripts/scan_chains.py --top spmv_lane --chains 4 --netlist $(CHECK_LANE_NETLIST) \
 	  --cells $(CHECK_CELLS) --models $(CHECK_MODELS) --bench tests/scan/lane_scan_tb.sv \
-	  --build $(CHECKS)/scan/spmv_lane
+	  --max-flops $(SCAN_CHAIN_FLOPS) --build $(CHECKS)/scan/spmv_lane
 
 check-scan-core: $(CHECK_CELLS)
 	$(check_placed_netlist)
 	$(PYTHON) scripts/scan_chains.py --top spmv_core --chains 21 --netlist $(CHECK_CORE_NETLIST) $(CHECK_LANE_NETLIST) \
 	  --cells $(CHECK_CELLS) --models $(CHECK_MODELS) --bench tests/scan/core_scan_tb.sv \
-	  --build $(CHECKS)/scan/spmv_core
+	  --max-flops $(SCAN_CHAIN_FLOPS) --build $(CHECKS)/scan/spmv_core
 
 # SLVT share of the cells
 check-slvt:

@@ -194,6 +194,23 @@ $(CORE_VIEWS) &: $(CORE_PNR)/keys/views | $(CORE_PNR)/6_final.odb
 core-picture:
 	$(call layout_picture,$(CORE_PNR)/6_final.odb,spmv_core,runs/routed_core.png,--strip 0.04)
 
+# A grid change judged on the routed top (run G1): the grid stage runs on
+# the built floorplan in a folder of its own, and its grid replaces the one
+# in the built 6_final.odb, in grid_trial.odb beside it for sign-off's ir
+# check (-D stage=grid_trial). It builds no stage of the flow.
+CORE_TRIAL := $(CORE_PNR)/grid_trial
+.PHONY: core-grid-trial
+core-grid-trial:
+	@for stage in 2_floorplan 6_final; do test -f $(CORE_PNR)/$$stage.odb || { echo "core-grid-trial: no $$stage.odb"; exit 1; }; done
+	@mkdir -p $(CORE_TRIAL)/logs
+	cp $(CORE_PNR)/2_floorplan.odb $(CORE_TRIAL)/2_floorplan.odb
+	$(call run_openroad,$(CORE_ENV) SPMV_BUILD=$(CORE_TRIAL),flow/pnr/core_pdn.tcl,$(CORE_TRIAL)/logs/3_pdn.log)
+	@grep '^pdn:' $(CORE_TRIAL)/logs/3_pdn.log
+	env SPMV_ROUTED=$(CORE_PNR)/6_final.odb SPMV_GRID=$(CORE_TRIAL)/3_pdn.odb SPMV_OUT=$(CORE_PNR)/grid_trial.odb \
+	  $(OPENROAD) -python flow/pnr/core_grid_swap.py > $(CORE_TRIAL)/logs/swap.log 2>&1 || { tail -20 $(CORE_TRIAL)/logs/swap.log; exit 1; }
+	@grep '^grid swap:' $(CORE_TRIAL)/logs/swap.log
+	cp $(CORE_TRIAL)/power_sources.toml signoff/spmv_core.power.toml
+
 # Floorplan and scan targets on the placed top
 core-check: $(CORE_PNR)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --design spmv_core --def $(CORE_PNR)/4_place.def \

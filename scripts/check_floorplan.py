@@ -25,6 +25,8 @@ from pathlib import Path
 # Orientations that keep a macro upright: R0, R180, MX and MY in DEF names.
 UPRIGHT = {"N", "S", "FS", "FN"}
 
+# chain_flops is the specification's longest chain (section 8): the
+# 16,580 core flops of four lanes and the top shared over the 20 core chains.
 TARGETS = {
     "spmv_lane": {
         "utilization": (0.52, 0.60),
@@ -35,7 +37,7 @@ TARGETS = {
         "partition_channel_um": None,
         "slvt_share": 0.35,
         "chains": 4,
-        "chain_flops": 1000,
+        "chain_flops": 829,
     },
     "spmv_core": {
         "utilization": (0.44, 0.58),
@@ -57,7 +59,7 @@ TARGETS = {
         "partition_channel_um": 10.0,
         "slvt_share": 0.35,
         "chains": 21,
-        "chain_flops": 1000,
+        "chain_flops": 829,
     },
 }
 

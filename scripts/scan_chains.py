@@ -237,6 +237,8 @@ def simulate(arguments, folder, table, chains, gates, netlists, stubs):
               f"{checked:5d} bits checked  {errors:5d} errors")
         if errors or not checked:
             faults.append(f"chain {chain}: {errors} of {checked} bits arrived wrong at scan_out[{chain}]")
+        if length > arguments.max_flops:
+            faults.append(f"chain {chain}: {length} flops, over the {arguments.max_flops} allowed")
 
     reported = dict(re.findall(r"^GATE (\S+) ENA=(\S+)$", text, re.M))
     open_gates = [name for name, value in reported.items() if value != "0"]
@@ -261,6 +263,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--max-flops", type=int, required=True, help="longest chain allowed")
     arguments = parser.parse_args()
 
     folder = Path(arguments.build)

@@ -12,20 +12,64 @@ set dbu [$block getDefUnits]
 set die_width  [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
+proc instances_of {names} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $names} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc masters_of {names} {
+  set found {}
+  foreach inst [instances_of $names] {
+    set name [[$inst getMaster] getName]
+    if {$name ni $found} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
 # ============================================================================
 # Bump array
 # ============================================================================
 
-# VDD and VSS bumps alternate on a 50 um square pitch. The array is centred
-# on the outline that revision B leaves, so the same bumps serve both
-# revisions and none lies over the strip.
-set bump_pitch 50.0
+# The lanes draw most of the tile's current, so the bumps stand in one row
+# on each lane's centre line, VDD and VSS alternating along it. The lane's
+# centre lies midway between a VDD and a VSS bump, and the columns repeat
+# at the bump pitch east and west of it as far as the outline that
+# revision B leaves, so the same bumps serve both revisions and none lies
+# over the strip. The pitch is derived in the specification's power
+# section.
+set bump_pitch 25.0
 set bump_pad   16.0
+set edge_clear 0.5
 set revision_b_width [expr {0.96 * $die_width}]
-set columns [expr {int(floor(($revision_b_width - $bump_pad) / $bump_pitch)) + 1}]
-set rows    [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
-set bump_x0 [expr {round(100 * ($revision_b_width - ($columns - 1) * $bump_pitch) / 2.0) / 100.0}]
-set bump_y0 [expr {round(100 * ($die_height - ($rows - 1) * $bump_pitch) / 2.0) / 100.0}]
+
+set lanes [instances_of spmv_lane]
+if {[llength $lanes] != 4} {
+  error "core_pdn: found [llength $lanes] lanes"
+}
+set bump_rows {}
+foreach lane $lanes {
+  set box [$lane getBBox]
+  lappend bump_rows [expr {round(1000 * ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 1000.0}]
+  set lane_centre_x [expr {round(1000 * ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 1000.0}]
+}
+set bump_rows [lsort -real $bump_rows]
+
+set bump_columns {}
+set first [expr {int(ceil(($bump_pad / 2.0 + $edge_clear - $lane_centre_x) / $bump_pitch - 0.5))}]
+for {set k $first} {1} {incr k} {
+  set x [expr {$lane_centre_x + ($k + 0.5) * $bump_pitch}]
+  if {$x + $bump_pad / 2.0 + $edge_clear > $revision_b_width} {
+    break
+  }
+  lappend bump_columns [list [expr {$k % 2 == 0 ? "VSS" : "VDD"}] $x]
+}
 
 # ============================================================================
 # Supply nets
@@ -41,10 +85,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # M1 and M2 rails, M5 and M6 straps as in the lanes, then M7 over the whole
-# die, which lands on the lanes' M6 supply pins. M8 and M9 form the mesh
-# under the bumps, each pitch a fifth of the bump pitch with one VDD and one
-# VSS strap 5 um apart centred on every bump column and row. An offset
-# places the first strap's centre, counted from the core's corner.
+# die, which lands on the lanes' M6 supply pins.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -53,13 +94,19 @@ add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
-set mesh_pitch [expr {$bump_pitch / 5.0}]
-set mesh_width 1.6
-set mesh_spacing [expr {5.0 - $mesh_width}]
+# M8 and M9 carry no signal, so the mesh takes most of both layers: pairs
+# of 1.7 um straps, VDD and VSS, at 4.5 pairs to the bump pitch. A VDD
+# strap then lies on the centre of every VDD column and a VSS strap on
+# every VSS column, and three straps of a bump's net run under its pad.
+# The 1.08 um gap meets the wide-metal spacing of 1.0 um.
+set mesh_pitch   [expr {$bump_pitch / 4.5}]
+set mesh_width   1.7
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set m8_offset [expr {fmod($bump_y0 + 2.5 - $core_y0, $mesh_pitch)}]
-set m9_offset [expr {fmod($bump_x0 + 2.5 - $core_x0, $mesh_pitch)}]
+set first_vdd [lindex [lsearch -index 0 -inline $bump_columns VDD] 1]
+set m9_offset [expr {fmod($first_vdd - $core_x0, $mesh_pitch)}]
+set m8_offset [expr {fmod([lindex $bump_rows 0] - $core_y0, $mesh_pitch)}]
 add_pdn_stripe -grid core_grid -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $m8_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer M9 -width $mesh_width -spacing $mesh_spacing \
@@ -78,21 +125,18 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 # Lane and bank grids
 # ============================================================================
 
-proc masters_of {names} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {$name in $names && $name ni $found} {
-      lappend found $name
-    }
-  }
-  return $found
-}
-
-# The lanes' supply pins are their M6 straps, met by the M7 straps above.
+# The lanes' supply pins are their M6 straps. Over a lane M7 carries no top
+# signal, so M7 straps stand there at a quarter of the core pitch, which
+# brings a VDD and a VSS strap within 1.35 um of every point of a lane's
+# pins and shortens each M7 run to the mesh. North of each lane the lane
+# grid's halo reaches across the channel into the next lane's halo, so no
+# short stub of the core grid's M7 is left there, which pdngen cannot
+# always land on a mesh strap (PDN-0179).
 define_pdn_grid -name lane_grid -voltage_domains CORE -macro \
-  -cells [masters_of spmv_lane] -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+  -cells [masters_of spmv_lane] -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 5.3}
+add_pdn_stripe -grid lane_grid -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid lane_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lane_grid -layers {M7 M8} -cut_pitch 0.078
 
 # The banks' supply pins are M4 rails across the macro, met by M5.
 define_pdn_grid -name bank_grid -voltage_domains CORE -macro \
@@ -116,9 +160,9 @@ check_power_grid -net VSS
 # Bump feed points
 # ============================================================================
 
-# Each bump feeds the mesh through the M9 straps of its net under its pad,
-# at three points along each strap. The list is written for the sign-off
-# configuration's power.sources.
+# Each bump feeds the mesh through the M9 straps of its net that lie wholly
+# under its pad, at five points 3 um apart along each strap. The list is
+# written for the sign-off configuration's power.sources.
 proc strap_centres {net x_low x_high} {
   global dbu
   set centres {}
@@ -127,9 +171,8 @@ proc strap_centres {net x_low x_high} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      if {$x >= $x_low && $x <= $x_high} {
-        lappend centres $x
+      if {[$box xMin] >= $x_low * $dbu && [$box xMax] <= $x_high * $dbu} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       }
     }
   }
@@ -138,18 +181,16 @@ proc strap_centres {net x_low x_high} {
 
 set sources [dict create VDD {} VSS {}]
 set bumps {}
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {$bump_x0 + $column * $bump_pitch}]
-    set y [expr {$bump_y0 + $row * $bump_pitch}]
-    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    lappend bumps [list $net $x $y]
+foreach y $bump_rows {
+  foreach column $bump_columns {
+    lassign $column net x
+    lappend bumps [list $net [format %.3f $x] [format %.3f $y]]
     set straps [strap_centres $net [expr {$x - $bump_pad / 2.0}] [expr {$x + $bump_pad / 2.0}]]
-    if {[llength $straps] == 0} {
-      error "core_pdn: no M9 $net strap under the bump at ($x, $y)"
+    if {[llength $straps] < 2} {
+      error "core_pdn: [llength $straps] M9 $net straps under the bump at ($x, $y)"
     }
     foreach strap $straps {
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
         dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
       }
     }
@@ -172,7 +213,8 @@ foreach bump $bumps {
   puts $record [join $bump ,]
 }
 close $record
-puts [format "pdn: %d x %d bumps from (%.2f, %.2f) um, %d VDD and %d VSS feed points" \
-  $columns $rows $bump_x0 $bump_y0 [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
+puts [format "pdn: %d rows of %d bumps, pitch %.1f um, %d VDD and %d VSS feed points" \
+  [llength $bump_rows] [llength $bump_columns] $bump_pitch \
+  [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
 
 write_db $build/3_pdn.odb

@@ -10,23 +10,20 @@ its own clock.
 
 ![Routed top level of run R5, cells coloured by unit](runs/routed_core.png)
 
-<img src="runs/routed_lane.png" width="720" alt="Routed lane partition of run R5, cells coloured by unit">
-
-The pictures show the routed top level and one lane partition of run R5, with each standard
-cell coloured by its unit. They are drawn from the final databases by `make core-picture` and
-`make lane-picture`.
+The picture shows the routed top level of run R5 with each standard cell coloured by its unit
+(`make core-picture`). The lane partition's picture is `runs/routed_lane.png` (`make
+lane-picture`).
 
 ## Status
 
 The RTL is frozen at commit 07d5b70 (`doc/spec.rst`, section 12). Both levels are built from it
 to GDS on a die of 206.928 x 264.6 um, and `make signoff` rebuilds and judges them from a clean
-checkout (run R5). The lane passes sign-off (`SIGNOFF PASS spmv_lane`). The top passes every
-sign-off check but the static IR drop, so the design is not signed off. Sign-off takes each
-lane's whole current at one node at the lane's centre and reads 2.27% of VDD there against the
-top's share of 2%, while the top's own cells see at most 1.40%. Version 1.6d of the command
-reads the same figure in run R5. That row stands in `signoff/pending` as
-a fault of the command, and the project's own check of both levels' drops added together (2.82%
-against 3% a rail) stands in for it. Open items are listed in `signoff/pending`.
+checkout (run R5). The lane passes sign-off (`SIGNOFF PASS spmv_lane`). In run R5 the top passed
+every sign-off check but the static IR drop (2.27% of VDD against the top's share of 2%). The
+top's grid and bumps have since been designed from the lanes' load (`doc/spec.rst`, section 6),
+and sign-off reads 0.69% on VDD and 0.81% on VSS with that grid on the routed top of run R5 (run
+G1). A full rebuild with the new grid has not been judged yet, so the design is not signed off.
+Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -49,9 +46,9 @@ Figures that rest on the typical-only SRAM views, power and IR drop among them, 
 | Top-level region utilization | 48% | 47.5% placed (48.2% with taps) | R4 |
 | Channels between partitions | at most 10 um | 7.2 um between lanes, 6.5 um to the banks | R4 |
 | Outline | about 1.3 times as tall as wide | 206.928 x 264.6 um, 1.28 | R4 |
-| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | lane 0.55%; top 2.27% VDD and 2.11% VSS (see Status); sum 2.82% | R2, R4, `make check-ir-sum` |
+| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | lane 0.55%; top 0.69% VDD and 0.81% VSS with the new grid on the routed top of R5 (2.27% and 2.11% with the old) | R2, G1 (R5) |
 | Idle power | at most 15% of the workload's | 11.84% (4.85 mW idle, 40.94 mW workload, routed) | `make check-idle-power`, R4 |
-| Scan | 21 chains, about 1,000 flops at most | 21 chains shift through; top core chains 1,334 to 1,337 flops | `make check-scan-core`, R4 |
+| Scan | 21 chains, at most 829 flops (`doc/spec.rst`, section 8) | 21 chains shift through; lane chains 700 to 703 flops, top core chains 1,334 to 1,337 (missed, see `signoff/pending`) | `make check-scan-core`, R4 |
 | Lane cells | about 20,000 | 20,045 at queue depth 32 | S2 |
 | Top cells | 17,000 planned, corrected to 35,000 | 35,430 | R4 |
 
@@ -60,9 +57,9 @@ Figures that rest on the typical-only SRAM views, power and IR drop among them, 
 The project's own scripts cover what `signoff` does not measure: a four-state simulation of the
 RTL in Icarus, scan shift through every chain, the SLVT share, idle power against the workload,
 the sum of both levels' IR drops and flat timing across the hierarchy (`make checks-all`). On the
-sign-off layouts and parasitics of runs R2 and R4 every one of them passes, and again on those
-of run R5. The top's core scan
-chains are longer than planned, which stands in `signoff/pending` under a key without a colon.
+sign-off layouts and parasitics of runs R2, R4 and R5 every one of them passed. The scan check
+now also holds every chain to the specification's 829 flops, which the top's four core chains
+miss. That miss stands in `signoff/pending` under a key without a colon.
 
 ## Use
 
