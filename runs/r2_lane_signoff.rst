@@ -56,3 +56,69 @@ pins, so DRC and LVS inside the macros were not checked.
 The port-register skew rises from 9 ps to 23 ps between global and
 detailed routing, where the tree's leaf wires take their real layers. It
 stays within sign-off's 30 ps.
+
+Worst paths
+-----------
+
+The excerpts are from sign-off's timing reports of run R5, which
+reproduced this run figure for figure. The worst setup path is at SS in
+the functional mode::
+
+    Startpoint: u_accumulate/u_fma/align_product_sign$_DFF_P_
+    Endpoint: u_accumulate/u_fma/sum_shift[2]$_DFF_P_
+                        0.0191    0.0009    0.2759 ^ u_accumulate/u_fma/align_product_sign$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        42   35.5145    0.0463    0.0458    0.4415 v u_accumulate/u_fma/place1042/Y (BUFx10_ASAP7_75t_L)
+        47   41.3729    0.0495    0.0345    0.9573 v u_accumulate/u_fma/place825/Y (BUFx10_ASAP7_75t_L)
+         1    0.5973    0.0164    0.0785    1.0358 v u_accumulate/u_fma/_7691_/Y (AND2x2_ASAP7_75t_SL)
+                                            1.3565   data arrival time
+                        0.0171    0.0008    1.4045 ^ u_accumulate/u_fma/sum_shift[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0350    1.3695   clock uncertainty
+                                  0.0196    1.3890   clock reconvergence pessimism
+                                            1.3699   data required time
+                                            0.0133   slack (MET)
+
+The path is the second stage of the FMA in ``u_accumulate/u_fma``. The
+product sign sets the subtract select, which a BUFx10 (``place1042``,
+fanout 42) spreads over the 77-bit forward difference. The carry out of
+that difference gives the sign of the sum, and a second BUFx10
+(``place825``, fanout 47) spreads it over the magnitude select ahead of
+the leading-zero count, which takes the last 238 ps. From the launching
+clock pin the data needs 1.08 ns through the flop and 26 cells, and the
+gates just behind the two buffers are the slowest on the path (63 and
+79 ps).
+
+Both flops are clocked through the root clock gate, but the launching flop
+hangs on the heavier branch (``clkbuf_4_15_0_gated_clk``, fanout 17) and
+is clocked 47 ps after the capturing flop. Of that, 19.6 ps is the gap
+between the late and the early view of the tree the two share down to
+``clkbuf_0_gated_clk`` and comes back as reconvergence pessimism. About
+28 ps of skew and the 35 ps setup uncertainty therefore stand against the
+path.
+
+The worst hold path is at FF in the functional mode::
+
+    Startpoint: u_stage_queue/value_store[19][12]$_DFFE_PP_
+    Endpoint: u_stage_queue/value_store[0][12]$_DFFE_PP_
+        16   24.9479    0.0195    0.0221    0.1112 ^ clkbuf_4_2_0_gated_clk/Y (BUFx12_ASAP7_75t_L)
+                        0.0100    0.0002    0.1307 ^ u_stage_queue/value_store[19][12]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.8311    0.0172    0.0304    0.1611 v u_stage_queue/value_store[19][12]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                        0.0172    0.0002    0.1613 v u_stage_queue/value_store[0][12]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+        16   30.8783    0.0232    0.0260    0.1280 ^ clkbuf_4_3_0_gated_clk/Y (BUFx12_ASAP7_75t_L)
+                        0.0114    0.0013    0.1558 ^ u_stage_queue/value_store[0][12]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.1638   clock uncertainty
+                                 -0.0128    0.1510   clock reconvergence pessimism
+                                  0.0050    0.1560   library hold time
+                                            0.0052   slack (MET)
+
+The path is a scan link inside the staging queue, from QN of one flop
+straight into SI of the next with no cell between them. The two flops hang
+on different leaves under different branch buffers, and the capturing flop
+is clocked 25 ps after the launching one, of which 12.8 ps comes back as
+reconvergence pessimism. The 30 ps clock-to-output covers the rest of the
+skew, the 8 ps hold uncertainty and the 5 ps hold time with 5.2 ps left.
+That is above the ECO stage's 5 ps hold margin, so the link carries no
+hold buffer.
+
+In the shift mode the worst hold path is the same link at the same slack,
+and setup is not binding (5.56 ns at the 10 ns shift period, from
+``rst_n``).

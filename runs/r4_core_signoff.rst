@@ -73,3 +73,72 @@ against 40.94 mW, with the clock trees), and the IR sum (2.82% VDD and
 2.65% VSS).
 The top's core scan chains hold 1,334 to 1,337 flops against the plan's
 about 1,000, as in run P5.
+
+Worst paths
+-----------
+
+The excerpts are from sign-off's timing reports of run R5, which
+reproduced this run figure for figure. The worst setup path is at SS in
+the functional mode, in the ``core_clk`` group::
+
+    Startpoint: u_chain_adder/u_add/sum_negative$_DFF_P_
+    Endpoint: u_chain_adder/u_add/y[15]$_SDFF_PP0_
+         1    1.5156    0.0271    0.0321    0.3076 ^ u_chain_adder/u_clock_gate/u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                        0.0221    0.0009    0.4677 ^ u_chain_adder/u_add/sum_negative$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        33   23.3836    0.1117    0.0685    0.8696 v u_chain_adder/u_add/place2919/Y (BUFx2_ASAP7_75t_L)
+         3    2.5336    0.0321    0.1169    0.9865 v u_chain_adder/u_add/_4265_/Y (OA211x2_ASAP7_75t_R)
+                                            1.5260   data arrival time
+                        0.0224    0.0005    1.5941 ^ u_chain_adder/u_add/y[15]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0350    1.5591   clock uncertainty
+                                  0.0423    1.6015   clock reconvergence pessimism
+                                            1.5818   data required time
+                                            0.0558   slack (MET)
+
+The path is the normalizing stage of the chain adder's FP add
+(``u_chain_adder/u_add``). The sign ``sum_negative`` picks the 28-bit
+magnitude through two placement buffers (fanout 20 and 13), and the
+leading-zero count follows. One count bit reaches 33 loads of the
+normalization shift through a BUFx2 (``place2919``) with a 112 ps output
+slew, and the OA211 behind it takes 117 ps, the slowest cell on the path.
+The shift and the carry of the rounding increment fill the rest of the
+1.06 ns up to ``y[15]``.
+
+Both flops are clocked behind the chain adder's own clock gate, 468 ps
+after the edge, of which 308 ps is ahead of the gate in the clock port
+(163 ps slew), two tree buffers and three delay buffers. The late and
+early views of that shared part differ by 42.3 ps, which comes back as
+reconvergence pessimism, so of the 50 ps by which the launching clock
+trails the capturing one only about 7 ps of skew remains. The path is
+limited by its logic depth and the 35 ps setup uncertainty rather than by
+the clock tree.
+
+The worst hold path is at FF in the functional mode::
+
+    Startpoint: u_sequencer/skid_data[86]$_DFFE_PP_
+    Endpoint: u_chain_adder/stage_tag[0][2]$_DFF_P_
+         1    1.2965    0.0103    0.0125    0.1929 ^ u_sequencer_clock_gate/u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                        0.0116    0.0008    0.2531 ^ u_sequencer/skid_data[86]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         1    0.7842    0.0152    0.0460    0.3310 v u_chain_adder/hold4862/Y (HB4xp67_ASAP7_75t_R)
+                        0.0152    0.0001    0.3311 v u_chain_adder/stage_tag[0][2]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+         1    1.7456    0.0132    0.0171    0.1703 ^ u_chain_adder/u_clock_gate/u_cell/GCLK (ICGx1_ASAP7_75t_R)
+         2   27.1005    0.0091    0.0268    0.2656 ^ wire4555/Y (BUFx12f_ASAP7_75t_SL)
+         6   13.0195    0.0167    0.0537    0.3193 ^ clkbuf_leaf_109_u_chain_adder/gated_clk/Y (BUFx8_ASAP7_75t_L)
+                        0.0169    0.0012    0.3204 ^ u_chain_adder/stage_tag[0][2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.3284   clock uncertainty
+                                 -0.0087    0.3198   clock reconvergence pessimism
+                                            0.0052   slack (MET)
+
+The path is a scan link from a sequencer flop into the chain adder and
+ends on the SI pin of ``stage_tag[0][2]``. The two flops sit behind
+different clock gates whose branches part after ``clkbuf_0_clk``, so only
+8.7 ps comes back as reconvergence pessimism. The capturing branch, with
+the wire buffer ``wire4555`` and a 54 ps leaf buffer, clocks the endpoint
+67 ps after the launching flop. The 32 ps clock-to-output and the hold
+buffer ``hold4862`` (46 ps) cover the 58 ps of skew left after that
+credit, the 8 ps hold uncertainty and the 6 ps hold time with 5.2 ps to
+spare, at the ECO stage's 5 ps hold margin.
+
+The paths under a maximum delay, which the reports list first, keep at
+least 792 ps in both modes. In the shift mode the worst hold path is the
+same link at the same slack, and the worst setup path is that 792 ps
+reset path.

@@ -58,3 +58,28 @@ functional mode.
 
 Not run: the DRC deck judged 114 of the die's 567 windows, as sign-off
 draws them, and the SRAMs are black boxes to DRC and LVS.
+
+Worst paths
+-----------
+
+Sign-off's timing reports of this run give the same worst paths as runs
+R2 and R4, slack for slack. The worst path of each check in the
+functional mode is given in the following table, and the report excerpts
+and what limits each path are under Worst paths in runs R2 and R4.
+
+=========  =====  ======  ==========  ========================================  ====================================
+Level      Check  Corner  Slack (ps)  Startpoint                                Endpoint
+=========  =====  ======  ==========  ========================================  ====================================
+spmv_lane  Setup  SS      +13.3       u_accumulate/u_fma/align_product_sign     u_accumulate/u_fma/sum_shift[2]
+spmv_lane  Hold   FF      +5.2        u_stage_queue/value_store[19][12]         u_stage_queue/value_store[0][12]
+spmv_core  Setup  SS      +55.8       u_chain_adder/u_add/sum_negative          u_chain_adder/u_add/y[15]
+spmv_core  Hold   FF      +5.2        u_sequencer/skid_data[86]                 u_chain_adder/stage_tag[0][2]
+=========  =====  ======  ==========  ========================================  ====================================
+
+The lane's setup path runs through the FMA's subtract select, carry and
+leading-zero count, and the top's through the chain adder's leading-zero
+count and normalization shift. Both hold paths are scan links into an SI
+pin, clocked from different branches of the tree, and both end 0.2 ps
+above the ECO stage's 5 ps hold margin. The shift mode has the same hold
+paths at the same slack, and its worst setup slack is 5.56 ns in the lane
+and 792 ps in the top.
