@@ -31,7 +31,8 @@ R5     spmv_core    sign-off, clean   +0.056       0         +0.005  0         0
                     checkout
 =====  ===========  ================  ===========  ========  ======  ========  ===  ======  ===================
 
-Run I1 measured idle power on the placed netlists and decided the
+Run G1 judged a new top grid and bump plan on the routed top of run R5
+(static drop 0.69% on VDD and 0.81% on VSS, from 2.27% and 2.11%). Run I1 measured idle power on the placed netlists and decided the
 ingress's clock gate (16.09% of the workload's standard-cell power before,
 12.85% after, estimates). Run B1 gave the testbench exact port latencies
 and the lane's bench all 11 runs, against mutants that survived runs R2
@@ -42,8 +43,9 @@ The records are in this folder: s1_first_synthesis.rst (S1 and S2),
 p1_lane_placement.rst, p2_core_placement.rst, p3_lane_depth.rst,
 p4_core_outline.rst, p5_tree_adders.rst, r1_lane_route.rst,
 r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
-r4_core_signoff.rst, b1_mutant_survivors.rst and r5_clean_signoff.rst. The README's pictures, ``routed_core.png`` and
-``routed_lane.png``, are drawn from the final databases of run R5 by ``make
+r4_core_signoff.rst, b1_mutant_survivors.rst, r5_clean_signoff.rst and
+g1_top_grid.rst. The README's picture ``routed_core.png`` and the lane's
+``routed_lane.png`` are drawn from the final databases of run R5 by ``make
 core-picture`` and ``make lane-picture``. Run R5 is ``make
 signoff`` from a clean checkout, and it reproduced runs R2 and R4. Sign-off
 figures of each recorded run are appended to signoff.csv by ``signoff run
