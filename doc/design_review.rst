@@ -7,7 +7,9 @@ part in it. They worked concrete cases through it (area and pin counts
 against the floorplan, timing budgets across boundaries and corners, clock
 and power plans, and the design's own hazards) and reported only faults
 that they could show. Findings R1 to R12 come from the review of the first
-plan, and S1 to S6 from the review of the plan as changed by those fixes.
+plan, S1 to S6 from the review of the plan as changed by those fixes, and T1 to
+T5 from the review of the balanced scan chains of Beaune-SPMV
+Specification, section 8, in which the lane chains run through top flops.
 Every finding was accepted and fixed. The bench runs named below are those
 of Beaune-SPMV Specification, section 11, and runs S1 and P1 to P5 are
 those of the run record.
@@ -128,14 +130,39 @@ The findings are listed below, each with the run or check that covers it.
 |      |                                            |          | node sends every core-used         |                                |
 |      |                                            |          | register again.                    |                                |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| T1   | A balanced lane chain took its first flop  | medium   | The first flop of every core chain | clocks check (port-register    |
+|      | from the adder tree, behind its clock      |          | is an ungated flop.                | skew) and ``make               |
+|      | gate. Its clock arrives 27 to 50 ps after  |          |                                    | check-scan-core``, run R6      |
+|      | the tree's mean (519 to 542 ps against     |          |                                    |                                |
+|      | 492 ps at SS), past the 30 ps allowed at a |          |                                    |                                |
+|      | port register.                             |          |                                    |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| T2   | The top flops ahead of a lane could end on | low      | Each group of top flops ahead of a | crossings check, run R6        |
+|      | a synchronizer's first stage, which then   |          | lane is kept from ending on a      |                                |
+|      | drives the lane's scan_in.                 |          | first stage, as chain ends are.    |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| T3   | The floorplan check sees a lane as a block | low      | The scan shift check holds whole   | ``make check-scan-core``       |
+|      | and counts only the top's 127 or 130 flops |          | chains to 830 flops, and the       |                                |
+|      | of a lane chain against 830.               |          | specification says which check     |                                |
+|      |                                            |          | holds what.                        |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| T4   | With the lane's budget views the top's     | low      | The lane's placement key joins the | stage keys                     |
+|      | placement key missed the lane's placement, |          | top's placement key in that mode.  |                                |
+|      | so new lane chain lengths left the top's   |          |                                    |                                |
+|      | balance stale.                             |          |                                    |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| T5   | A lane chain's top flops were ordered from | low      | The order starts at the channel    | placement log, run R6          |
+|      | its pin's height, but its wire enters the  |          | between lanes nearest the pins.    |                                |
+|      | band through a channel, and chain 12 ran   |          |                                    |                                |
+|      | about 120 um further.                      |          |                                    |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 
 All 11 bench runs pass on the frozen RTL with the lane queue depth of 32,
 and sign-off's bench passes at both levels on RTL and on the routed
 netlists (runs R2 and R4). Runs S1, P1 to P5, I1 and R1 to R4 are
 recorded. The floorplan check runs on the lane after global placement in
-CI and on the placed top with ``make core-check``, where it fails only on
-the lengths of the top's core chains (section 8 of Beaune-SPMV
-Specification).
+CI and on the placed top with ``make core-check``, where it passed all 688
+items once the chains were balanced.
 
 The reviewers also recomputed the throughput with cycle-level models and
 found 3.3 to 3.6 nonzeros a cycle on random 1,800-nonzero blocks for queue

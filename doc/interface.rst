@@ -50,9 +50,10 @@ scan_out           out  21     chain     west   output 4.0 ns in shift
 The reset budgets are maximum delays from the pin to the first stage of its
 synchronizer, one period of the domain's clock, without a hold check.
 ``scan_en`` is held at 0 in the func mode and at 1 in the shift mode, and
-it changes only while the clocks are stopped. Scan chains 0 to 15 belong to
-the lanes (chains 4K to 4K+3 to lane K), chains 16 to 19 to the top's core
-domain and chain 20 to the ring domain, which shifts on ``ring_clk``. The
+it changes only while the clocks are stopped. Scan chains 0 to 15 run
+through top flops into the lanes (chains 4K to 4K+3 into lane K), chains 16
+to 19 hold top flops of the core domain, and chain 20 holds the ring domain,
+which shifts on ``ring_clk``. Every core chain holds 830 flops at most. The
 scan pins get 40% of their chain's clock period outside, which is 4.0 ns in
 the shift mode, and 0.470 ns (core chains) or 2.0 ns (chain 20) in the func
 mode, where they carry no data. In the shift mode the functional ports also

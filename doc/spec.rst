@@ -490,7 +490,7 @@ After placement in run R4 the top region holds 8,906 um2 of cells and
 banks, which is 47.5% (48.2% with the tap cells). Revision B removes
 2,190 um2 of the region (about an eighth) and raises this to about 53.8%.
 
-The channels between the lanes carry the top's scan wires and hold no
+The channels between the lanes carry the scan wires and hold no
 logic. Each has a soft placement blockage from the core's west edge to
 8 um short of the lanes' pins, because timing-driven placement otherwise
 spreads band logic into them (run R3).
@@ -564,8 +564,8 @@ south  M5     ``ring_out_valid``, ``ring_out_data``,              each in the sl
 east   M4     ``elem_in_valid``, ``elem_in_data``,                north to south, 0.576 um apart,
               ``elem_in_credit``, ``elem_out_credit``,            centred on mid-height
               ``elem_out_valid``, ``elem_out_data``               (y = 160.8 to 103.8 um)
-west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``               level with the lane scan pins
-                                                                  that they are wired to
+west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``               level with the lane scan pins of
+                                                                  their chains
 west   M4     ``scan_in[19:16]``, ``scan_out[19:16]``,            in the channels between lanes,
               ``scan_in[20]``, ``scan_out[20]``, ``scan_en``      0.384 um apart
 =====  =====  ==================================================  ====================================
@@ -577,7 +577,8 @@ of mid-height and the output group south of it. The top's own chains reach
 the band through the channels between lanes. Chains 19 and 18 use the
 north channel, chain 20 and ``scan_en``, which feeds all four lanes, the
 middle one, and chains 17 and 16 the south one, each beside its band of
-flops (section 8).
+flops (section 8). Chains 0 to 15 also reach the band through the channel
+nearest their pins, and come back through it to their lane's west edge.
 
 Revision B gives the router a strip of 4% of the width (8.26 um, from
 x = 198.236 um) off the east edge, wholly inside the band logic. The
@@ -773,50 +774,55 @@ ring quiet, standard-cell power must stay under 15% of the workload figure.
 =================
 
 Scan is full, with mux-D scan flops, and each chain belongs to one clock
-domain. The chains are listed below with their lengths in runs P3 (lane)
-and P5 (top).
+domain. The shift time is set by the longest chain, so the core chains are
+balanced over the lanes and the top. The chains are listed below with
+their lengths in runs P3 (lane) and R6 (top).
 
-=========  ==========================  ==========  =========================
-Chains     Domain                      Count       Length (flops)
-=========  ==========================  ==========  =========================
-0 to 15    lane K holds chains 4K to   4 a lane    703, 703, 703 and 700
-           4K+3, core
-16 to 19   top, core                   4           1,336 each
-20         top, ring                   1           111
-=========  ==========================  ==========  =========================
+=========  ================================  ==========  =========================
+Chains     Domain and flops                  Count       Length (flops)
+=========  ================================  ==========  =========================
+0 to 15    core, top flops and then the      4 a lane    830 each (127 or 130 at
+           flops of lane K's chain j, for                the top, then 703 or 700
+           chain 4K+j                                    in the lane)
+16 to 19   core, top flops                   4           823 to 826
+20         ring, top flops                   1           111
+=========  ================================  ==========  =========================
 
-The lane chains are wired straight to the top pins
-(``u_laneK.scan_in = scan_in[4K+3:4K]`` and the same for ``scan_out``). In
-the RTL the top's own ``scan_out[20:16]`` and the lanes' ``scan_out`` are
-tied low until scan insertion. ``scan_en`` goes from its pin, buffered but
-never registered, to every scan enable and to the test enable of every
-clock gate, so an idle lane shifts.
+The core domain holds 16,581 flops (4 x 2,809 in the lanes and 5,345 at the
+top) on the 20 core chains that the 21 scan ports leave beside the ring
+chain, so a balanced chain holds 830 flops and loads in 8.3 us at the 10 ns
+shift clock. That figure is the longest chain allowed. The scan shift check holds
+every chain to it, and the floorplan check, which sees the lanes as
+blocks, holds the top's share of each chain to it. With the lane
+chains wired straight to their pins, the top's 5,345 core flops would have
+only four chains of 1,337 flops (13.4 us a load, run R5).
+
+In the RTL the lane chains are wired straight to the top pins
+(``u_laneK.scan_in = scan_in[4K+3:4K]`` and the same for ``scan_out``), and
+the top's own ``scan_out[20:16]`` and the lanes' ``scan_out`` are tied low
+until scan insertion. ``scan_en`` goes from its pin, buffered but never
+registered, to every scan enable and to the test enable of every clock
+gate, so an idle lane shifts.
 
 The floorplan stage replaces every flop by the SDFH or SDFL of the same
 drive and flavour, and the chains are stitched by location after global
 placement. In the lane each chain takes a band of rows, counted from the
 south, and runs east through the north half of its band and back west
 through the south half, so it starts and ends near the west scan pins. At
-the top the core flops are cut into four bands of rows from the north, one
-for each of chains 19 to 16 in the order of their pins, and the ring flops
-form chain 20. Each chain leaves its pins' channel along the west half of
-its band and comes back along the east half, in strips of eight rows. No
-chain ends on the first stage of a synchronizer, which the stitching moves
-back from the end, so ``scan_out`` never shows a value captured from an
-asynchronous input.
-
-The shift time is set by the longest chain, so the chain length is
-derived from the flop counts. The core domain holds 16,580 flops (4 x 2,809
-in the lanes and 5,344 at the top, runs P3 and P5) on the 20 core chains
-that the 21 scan ports leave beside the ring chain, so a balanced chain
-holds 829 flops and loads in 8.3 us at the 10 ns shift clock. That figure is
-the longest chain allowed, and the floorplan check and the scan shift
-check hold every chain to it. The lane chains meet it. The top's core
-chains hold 1,336 flops, because the lane chains are wired straight to
-their pins and the top's own 5,344 core flops
-then have only four chains, which load in 13.4 us. Balancing needs the
-lane chains to run on through top flops before they reach their pins,
-which is a change to the plan's scan structure that has not been made.
+the top the lane's chain lengths are traced in the lane's routed database,
+and the core flops are cut into four bands of rows from the north, one
+east of each lane. The westmost flops of a band go to that lane's four
+chains, each taking as many as bring it to 830, and are stitched between
+the chain's ``scan_in`` pin and the lane's ``scan_in``. A lane's
+``scan_out`` leaves its west edge beside its pin, so the top flops come
+ahead of the lane rather than behind it, where the return from the band
+would miss the scan pins' port budget. The rest of each band forms one of
+the top's own chains 19 to 16, in the order of their pins, and the ring
+flops form chain 20. Each chain leaves its pins' channel along the west
+half of its group and comes back along the east half, in strips of eight
+rows. No chain ends on the first stage of a synchronizer, which the
+stitching moves back from the end, so ``scan_out`` never shows a value
+captured from an asynchronous input.
 
 9 Throughput
 ============
@@ -888,9 +894,11 @@ insertion delay below the gate (the gate's clock arrives that much ahead
 of the lane's registers) and the fan-out of ``rst_n`` to every lane flop.
 In the shift mode the functional lane ports reach only port registers
 whose scan muxes select the scan input, so they take 40% of the period
-(4.0 ns), as the top's ports do. The lane scan pins face the die's west
-pins across a few microns and take the same 4.0 ns in shift. In the func
-mode they carry no data and keep the functional split (0.647 ns).
+(4.0 ns), as the top's ports do. The lane scan pins take the same 4.0 ns in
+shift. ``scan_out`` faces its die pin across a few microns, and
+``scan_in`` is driven from the last top flop of its chain in the band.
+In the func mode they carry no data and keep the functional split
+(0.647 ns).
 
 10.4 IR drop and bumps
 ----------------------

@@ -60,7 +60,7 @@ check-fourstate:
 
 # Scan shift through every chain, each at most the specification's longest
 # chain (section 8)
-SCAN_CHAIN_FLOPS := 829
+SCAN_CHAIN_FLOPS := 830
 
 check-scan-lane: $(CHECK_CELLS)
 	$(PYTHON) scripts/scan_chains.py --top spmv_lane --chains 4 --netlist $(CHECK_LANE_NETLIST) \

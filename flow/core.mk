@@ -27,12 +27,15 @@ CORE_LANE_LIB  := $(LANE)/views/spmv_lane_SS.lib
 CORE_LANE_TYP  := $(LANE)/views/spmv_lane_TT.lib
 CORE_LANE_FAST := $(LANE)/views/spmv_lane_FF.lib
 CORE_LANE_GDS  := $(LANE)/6_final.gds
+CORE_LANE_SCAN := $(LANE)/6_final.odb
 else
 CORE_LANE_LEF  := $(CORE_PNR)/lane/spmv_lane.lef
 CORE_LANE_LIB  := $(CORE_PNR)/lane/spmv_lane.lib
 CORE_LANE_TYP  := $(CORE_LANE_LIB)
 CORE_LANE_FAST := $(CORE_LANE_LIB)
 CORE_LANE_GDS  :=
+CORE_LANE_SCAN := $(LANE)/4_place.odb
+CORE_LANE_SCAN_KEY := $(LANE_PLACE_KEY)
 endif
 
 CORE_VIEWS := $(CORE_PNR)/views/spmv_core.lef $(CORE_PNR)/views/spmv_core.sdc \
@@ -68,7 +71,7 @@ CORE_FLOORPLAN_KEY := $(call stage_key,flow/pnr/libraries.tcl flow/pnr/core_floo
   flow/pnr/scan_swap.tcl $(CORE_SDC),$(CORE_NETLIST_KEY) $(CORE_LANE_KEY))
 CORE_PDN_KEY := $(call stage_key,flow/pnr/core_pdn.tcl,$(CORE_FLOORPLAN_KEY))
 CORE_PLACE_KEY := $(call stage_key,flow/pnr/core_place.tcl flow/pnr/core_scan_stitch.tcl \
-  flow/pnr/core_report.tcl flow/pnr/core_picture.tcl $(CORE_SDC),$(CORE_PDN_KEY))
+  flow/pnr/core_report.tcl flow/pnr/core_picture.tcl $(CORE_SDC),$(CORE_PDN_KEY)$(CORE_LANE_SCAN_KEY))
 
 CORE_CTS_KEY := $(call stage_key,flow/pnr/core_corners.tcl flow/pnr/core_cts.tcl flow/pnr/core_cts_repair.tcl \
   flow/pnr/core_clock_report.tcl flow/pnr/core_timing_report.tcl $(CORE_SDC),$(CORE_PLACE_KEY))
@@ -135,8 +138,10 @@ $(CORE_PNR)/3_pdn.odb: $(CORE_PNR)/keys/pdn | $(CORE_PNR)/2_floorplan.odb
 	@grep '^pdn:' $(CORE_PNR)/logs/3_pdn.log
 
 # Placement and repair
-$(CORE_PNR)/4_place.odb: $(CORE_PNR)/keys/place | $(CORE_PNR)/3_pdn.odb
-	$(call run_openroad,$(CORE_ENV),flow/pnr/core_place.tcl,$(CORE_PNR)/logs/4_place.log)
+# The lane's chains are traced in its database, so that the top's scan
+# stitching balances every core chain.
+$(CORE_PNR)/4_place.odb: $(CORE_PNR)/keys/place | $(CORE_PNR)/3_pdn.odb $(CORE_LANE_SCAN)
+	$(call run_openroad,$(CORE_ENV) SPMV_LANE_SCAN_DB=$(CORE_LANE_SCAN),flow/pnr/core_place.tcl,$(CORE_PNR)/logs/4_place.log)
 	@grep '^placed:' $(CORE_PNR)/logs/4_place.log
 
 # Clock tree at the slow corner, then repair at both

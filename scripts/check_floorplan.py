@@ -26,7 +26,7 @@ from pathlib import Path
 UPRIGHT = {"N", "S", "FS", "FN"}
 
 # chain_flops is the specification's longest chain (section 8): the
-# 16,580 core flops of four lanes and the top shared over the 20 core chains.
+# 16,581 core flops of four lanes and the top shared over the 20 core chains.
 TARGETS = {
     "spmv_lane": {
         "utilization": (0.52, 0.60),
@@ -37,7 +37,7 @@ TARGETS = {
         "partition_channel_um": None,
         "slvt_share": 0.35,
         "chains": 4,
-        "chain_flops": 829,
+        "chain_flops": 830,
     },
     "spmv_core": {
         "utilization": (0.44, 0.58),
@@ -59,7 +59,7 @@ TARGETS = {
         "partition_channel_um": 10.0,
         "slvt_share": 0.35,
         "chains": 21,
-        "chain_flops": 829,
+        "chain_flops": 830,
     },
 }
 

@@ -29,10 +29,8 @@ proc port_y {block name} {
 # ============================================================================
 
 # Chains 0 to 15 are wired in the RTL from the top pins to the lanes' scan
-# pins and are left as they are. Each must still reach a lane, through its
-# port buffer at most.
-for {set chain 0} {$chain < $lane_chains} {incr chain} {
-  set reached 0
+# pins. Each must reach a lane, through its port buffer at most.
+proc lane_scan_pin {block chain} {
   set nets [list [port_net $block "scan_in\[$chain\]"]]
   while {[llength $nets] > 0} {
     set net [lindex $nets end]
@@ -40,16 +38,74 @@ for {set chain 0} {$chain < $lane_chains} {incr chain} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq "spmv_lane"} {
-        set reached 1
+        return $iterm
       } elseif {[[$inst getMaster] isCore] && [$inst findITerm Y] ne "NULL" && [$iterm isInputSignal]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
-  if {!$reached} {
+}
+
+for {set chain 0} {$chain < $lane_chains} {incr chain} {
+  if {[lane_scan_pin $block $chain] eq ""} {
     error "core_scan_stitch: scan_in\[$chain\] reaches no lane"
   }
 }
+
+# The next scan input or scan_out port after a net, through buffers and
+# inverters.
+proc next_on_chain {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "core_scan_stitch: a lane chain [expr {[llength $found] ? "branches" : "breaks"}] at [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+# The lane's own chains, traced in its routed database
+set lane_db [odb::dbDatabase_create]
+odb::read_db $lane_db $::env(SPMV_LANE_SCAN_DB)
+set lane_block [[$lane_db getChip] getBlock]
+set lane_lengths {}
+for {set chain 0} {[$lane_block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$lane_block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {1} {
+    lassign [next_on_chain $net] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        error "core_scan_stitch: lane chain $chain ends at $object"
+      }
+      break
+    }
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  lappend lane_lengths $length
+}
+odb::dbDatabase_destroy $lane_db
+puts "core_scan_stitch: lane chains hold [join $lane_lengths {, }] flops"
 
 # ============================================================================
 # Scan enable
@@ -92,7 +148,7 @@ if {$enables != $expected} {
 
 # Each scan flop belongs to the clock port that its clock pin traces back
 # to, through buffers, inverters and clock gates.
-proc clock_sinks {root} {
+proc clock_sinks {root {through_gates 1}} {
   set sinks {}
   set nets [list $root]
   while {[llength $nets] > 0} {
@@ -104,7 +160,9 @@ proc clock_sinks {root} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[string match ICG* $master] && $pin eq "CLK"} {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        if {$through_gates} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
       } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match SDF* $master] && $pin eq "CLK"} {
@@ -117,6 +175,7 @@ proc clock_sinks {root} {
 
 set core_flops [clock_sinks [port_net $block clk]]
 set ring_flops [clock_sinks [port_net $block ring_clk]]
+set ungated_flops [clock_sinks [port_net $block clk] 0]
 
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -178,6 +237,21 @@ proc last_not_first_stage {order} {
   return $order
 }
 
+# The first flop of a chain captures from a scan_in pin, so it is a port
+# register for the clock check and must sit near the mean of the tree. A
+# flop behind a clock gate arrives up to 50 ps late, so the first ungated
+# flop of the order is moved to the front.
+proc ungated_first {order} {
+  global ungated_flops
+  foreach flop $order {
+    if {$flop in $ungated_flops} {
+      set index [lsearch -exact $order $flop]
+      return [concat [list $flop] [lreplace $order $index $index]]
+    }
+  }
+  error "core_scan_stitch: no ungated flop for a chain starting at [[lindex $order 0] getName]"
+}
+
 proc located {insts} {
   lmap inst $insts {
     lassign [$inst getLocation] x y
@@ -222,24 +296,108 @@ proc stitch {block chain order} {
     $chain [llength $order] [[lindex $order end] getName]]
 }
 
-# Core flops are cut into one band of rows for each core chain, counted
-# from the north. Chains take the bands in the order of their scan_in pins
-# from north to south, so each band lies beside its pins' channel.
+proc stitch_ahead_of_lane {block chain lane_pin order} {
+  set link [$lane_pin getNet]
+  $lane_pin disconnect
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $link
+    set link [qn_net $block $flop]
+  }
+  $lane_pin connect $link
+  puts [format "core_scan_stitch: chain %d runs through %d top flops into %s" \
+    $chain [llength $order] [[$lane_pin getInst] getName]]
+}
+
+# Every core chain holds the same number of flops, since the longest sets
+# the shift time. A lane chain first runs through top flops and then into
+# its lane, because its scan_out leaves the lane's west edge beside its pin
+# and a chain that came back from the band there would miss the port
+# budget. The core flops are cut into one band of rows for each lane,
+# counted from the north, so a band lies east of its lane. The westmost
+# flops of a band go to its lane's chains, and the rest to one of the top's
+# own chains, whose pins are taken from north to south.
+set core_chain_count [expr {$lane_chains + [llength $core_chains]}]
+set lane_total [tcl::mathop::+ {*}$lane_lengths]
+set lane_count [expr {$lane_chains / [llength $lane_lengths]}]
+set chain_flops [expr {int(ceil(([llength $core_flops] + $lane_count * $lane_total) / double($core_chain_count)))}]
+puts "core_scan_stitch: $chain_flops flops a core chain"
+
 set core_by_y [lsort -integer -decreasing -index 2 [located $core_flops]]
 set chains_by_pin {}
 foreach chain $core_chains {
   lappend chains_by_pin [list $chain [port_y $block "scan_in\[$chain\]"]]
 }
 set chains_by_pin [lmap entry [lsort -integer -decreasing -index 1 $chains_by_pin] {lindex $entry 0}]
-set per_chain [expr {int(ceil([llength $core_by_y] / double([llength $core_chains])))}]
 
+set lanes_by_y {}
+set lane_chains_of [dict create]
+for {set chain 0} {$chain < $lane_chains} {incr chain} {
+  set lane [[lane_scan_pin $block $chain] getInst]
+  dict lappend lane_chains_of $lane $chain
+  if {$lane ni [lmap entry $lanes_by_y {lindex $entry 0}]} {
+    lappend lanes_by_y [list $lane [lindex [$lane getLocation] 1]]
+  }
+}
+set lanes_by_y [lmap entry [lsort -integer -decreasing -index 1 $lanes_by_y] {lindex $entry 0}]
+if {[llength $lanes_by_y] != [llength $chains_by_pin]} {
+  error "core_scan_stitch: [llength $lanes_by_y] lanes for [llength $chains_by_pin] top chains"
+}
+
+# A lane chain's pins face its lane, and its wires reach the band through
+# the channel between lanes nearest to them, so its order starts there.
+set channels {}
+set boxes [lsort -integer -index 0 [lmap lane $lanes_by_y {list [[$lane getBBox] yMin] [[$lane getBBox] yMax]}]]
+foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+  lappend channels [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+}
+proc channel_y {y} {
+  global channels
+  set nearest [lindex $channels 0]
+  foreach channel $channels {
+    if {abs($channel - $y) < abs($nearest - $y)} {
+      set nearest $channel
+    }
+  }
+  return $nearest
+}
+
+set per_band [expr {int(ceil([llength $core_by_y] / double([llength $lanes_by_y])))}]
+set strip [expr {round($strip_height * $dbu)}]
 set index 0
-foreach chain $chains_by_pin {
-  set band [lrange $core_by_y [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
-  set entry_y [port_y $block "scan_in\[$chain\]"]
-  set order [strip_order $band $entry_y [expr {round($strip_height * $dbu)}]]
-  stitch $block $chain [last_not_first_stage $order]
+foreach lane $lanes_by_y top_chain $chains_by_pin {
+  set band [lrange $core_by_y [expr {$index * $per_band}] [expr {($index + 1) * $per_band - 1}]]
   incr index
+
+  # Lane chains, their pins from north to south
+  set lane_pins {}
+  foreach chain [dict get $lane_chains_of $lane] {
+    set pin [lane_scan_pin $block $chain]
+    set lane_index [regexp -inline {\d+} [[$pin getMTerm] getName]]
+    lappend lane_pins [list $chain $pin [lindex $lane_lengths $lane_index] [port_y $block "scan_in\[$chain\]"]]
+  }
+  set lane_pins [lsort -integer -decreasing -index 3 $lane_pins]
+  set tails [tcl::mathop::+ {*}[lmap entry $lane_pins {expr {$chain_flops - [lindex $entry 2]}}]]
+  if {$tails < 0 || $tails >= [llength $band]} {
+    error "core_scan_stitch: $tails top flops for the chains of [$lane getName] in a band of [llength $band]"
+  }
+  set by_x [lsort -integer -index 1 $band]
+  set west [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$tails - 1}]]]
+  set taken 0
+  foreach entry $lane_pins {
+    lassign $entry chain pin length entry_y
+    set count [expr {$chain_flops - $length}]
+    set group [lrange $west $taken [expr {$taken + $count - 1}]]
+    incr taken $count
+    set order [strip_order $group [channel_y $entry_y] $strip]
+    stitch_ahead_of_lane $block $chain $pin [last_not_first_stage [ungated_first $order]]
+  }
+
+  # The top's own chain
+  set rest [lrange $by_x $tails end]
+  set entry_y [port_y $block "scan_in\[$top_chain\]"]
+  stitch $block $top_chain [last_not_first_stage [ungated_first [strip_order $rest $entry_y $strip]]]
 }
 
 # The ring domain has one chain.
