@@ -84,8 +84,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# M1 and M2 rails, M5 and M6 straps as in the lanes, then M7 over the whole
-# die, which lands on the lanes' M6 supply pins.
+# M1 and M2 rails, M5 and M6 straps as in the lanes, and M7 over the top
+# region. Over the lanes the lane grid below takes M7's place.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
