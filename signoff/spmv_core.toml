@@ -108,11 +108,14 @@ reason = "the ring side holds the transfer word while its request is high, and t
 # Scan
 # ============================================================================
 
+# Each lane chain runs through top flops before its lane, so the lanes'
+# scan_in pins are rewired too. With scan_en at 0 they reach only the scan
+# muxes inside the lane, as the lane's own equivalence shows.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the flops and the chains are stitched after synthesis"
+reason = "scan flops replace the flops and the chains are stitched after synthesis, through top flops into each lane's scan_in"
 
 # ============================================================================
 # Committed views
