@@ -717,7 +717,8 @@ the top) and their views to 50.1 mW, so the macros draw 96.1 mW of the
 tile's 137.8 mW in the analysis, and every lane is drawn with the power
 of the lane's own run. Both figures rest on typical-only views and are
 estimates. The top's drop is 0.69% on VDD and 0.81% on VSS in run G1,
-whose grid is this section's.
+whose grid is this section's, and 0.67% and 0.81% in run R6, which
+was built with it.
 
 7 Clock gating
 ==============

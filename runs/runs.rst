@@ -29,6 +29,10 @@ R5     spmv_lane    sign-off, clean   +0.013       0         +0.005  0         0
                     checkout
 R5     spmv_core    sign-off, clean   +0.056       0         +0.005  0         0    37,271  die 206.9 x 264.6
                     checkout
+R6     spmv_lane    sign-off, clean   +0.013       0         +0.005  0         0    19,842  core 148.8 x 60.5
+                    checkout
+R6     spmv_core    sign-off, clean   +0.041       0         +0.007  0         0    37,440  die 206.9 x 264.6
+                    checkout
 =====  ===========  ================  ===========  ========  ======  ========  ===  ======  ===================
 
 Run G1 judged a new top grid and bump plan on the routed top of run R5
@@ -43,10 +47,12 @@ The records are in this folder: s1_first_synthesis.rst (S1 and S2),
 p1_lane_placement.rst, p2_core_placement.rst, p3_lane_depth.rst,
 p4_core_outline.rst, p5_tree_adders.rst, r1_lane_route.rst,
 r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
-r4_core_signoff.rst, b1_mutant_survivors.rst, r5_clean_signoff.rst and
-g1_top_grid.rst. The README's picture ``routed_core.png`` and the lane's
-``routed_lane.png`` are drawn from the final databases of run R5 by ``make
-core-picture`` and ``make lane-picture``. Run R5 is ``make
-signoff`` from a clean checkout, and it reproduced runs R2 and R4. Sign-off
+r4_core_signoff.rst, b1_mutant_survivors.rst, r5_clean_signoff.rst,
+g1_top_grid.rst and r6_clean_signoff.rst (R6 and the top's sign-off run
+again, R6b). The README's picture ``routed_core.png`` and the lane's
+``routed_lane.png`` are drawn from the final databases of run R6 by ``make
+core-picture`` and ``make lane-picture``. Runs R5 and R6 are ``make
+signoff`` from a clean checkout. Run R5 reproduced runs R2 and R4, and run
+R6 built the top with the grid of run G1 and the balanced scan chains. Sign-off
 figures of each recorded run are appended to signoff.csv by ``signoff run
 --record``.
