@@ -47,7 +47,9 @@ Cells              19,813      19,813      19,836      19,842      19,842
 
 Sign-off's other figures for the lane: utilization 54.6%, IR drop 0.55%
 against the lane's 1.0% share, power 29.2 mW over the workload window of
-which 20.1 mW is the SRAMs' stated power (an estimate), clock latency
+which 20.1 mW is the SRAMs' (an estimate: the views' own 11.6 mW at the
+workload's activity plus the specification's 8.5 mW, Beaune-SPMV
+Specification, section 6.3), clock latency
 256 ps at SS, coverage 99.7% of lines and 98.7% of branches, and mutants
 27 of 30 and 18 of 20 killed. The deck ran on 36 of the lane's 105 windows,
 as sign-off draws them, and the SRAMs are black boxes taken as their LEF
