@@ -47,6 +47,24 @@ proc net_pins {block} {
 # a few ps worse than the repair's estimate, so setup aims 10 ps above zero.
 set hold_margin  5.0
 set setup_margin 10.0
+
+# The SDC times the ports against the mean clock arrival at this level's
+# registers. Timed flat, with the lanes as netlists, that mean takes in the
+# lanes' registers too and comes later: 246.8 ps against about 236 ps at FF
+# in revision B (run RB3), so an input's hold there is about 11 ps shorter
+# than here. The core clock's inputs are therefore repaired as if they could
+# change 9 ps before the SDC's minimum, which with the margin above leaves
+# them 14 ps here. Revision A's least input hold at sign-off is 15.5 ps
+# (scan_in[5], run R6b), so this starts no round there. The SDC's own
+# minimum is set back before the database and reports are written.
+set port_hold_extra 9.0
+set port_reference [at_mean_arrival core_clk]
+set core_inputs [get_ports {elem_in_valid elem_in_data[*] elem_out_credit chain_in_*}]
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$port_reference -min [expr {-$port_hold_extra}] $core_inputs
+puts [format "eco: inputs timed %.1f ps early against %s" $port_hold_extra [sta::get_full_name [lindex $port_reference end]]]
 puts [format "eco: start setup %.3f ns slow, hold %.3f ns fast, %d slew, %d capacitance" \
   [expr {[worst_slack -max -corner slow] / 1000.0}] [expr {[worst_slack -min -corner fast] / 1000.0}] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -99,6 +117,7 @@ if {$misses} {
   }
 }
 
+set_input_delay {*}$port_reference -min 0 $core_inputs
 write_db $build/6_eco.odb
 
 # ============================================================================
