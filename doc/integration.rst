@@ -358,7 +358,8 @@ shift mode is timed only from the netlist, the SPEF and
 
 Both SDC files are written by ``write_sdc`` from the routed layout of the
 revision. The project's SDC sets each port budget from the mean clock
-arrival at the port registers, and the written copy holds it as a value.
+arrival at the top's own registers, and the written copy holds it as a
+value.
 In the written copy each budget is an input or output delay with
 ``-reference_pin`` on the clock pin of a port register, so the chip reads
 it as the time outside the block from that register's clock. The minimum
@@ -366,6 +367,15 @@ delays are zero. The budgets are 530 ps for the element inputs, 470 ps for
 the element outputs, 590 ps for the chain ports and 2.0 ns for the ring
 ports (Beaune-SPMV Interface, section 1), and their inside shares are
 derived in the specification, section 10.1.
+
+The lanes' registers are not part of that mean, since the top sees each
+lane as a macro. Timed flat, with the lanes as netlists, they join it,
+and the inputs' reference came about 11 ps earlier at FF in revision B
+(246.8 ps into the tree against 258.1 ps, run RB3). An input's hold is
+that much shorter there. The routed ECO stage therefore
+repairs the top's core clock inputs for hold as if they could change 9 ps
+before the minimum delay, so that at the top alone they hold by 14 ps or
+more.
 
 9.4 Lane boundary
 -----------------

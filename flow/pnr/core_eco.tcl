@@ -50,13 +50,14 @@ set setup_margin 10.0
 
 # The SDC times the ports against the mean clock arrival at this level's
 # registers. Timed flat, with the lanes as netlists, that mean takes in the
-# lanes' registers too and comes later: 246.8 ps against about 236 ps at FF
-# in revision B (run RB3), so an input's hold there is about 11 ps shorter
-# than here. The core clock's inputs are therefore repaired as if they could
-# change 9 ps before the SDC's minimum, which with the margin above leaves
-# them 14 ps here. Revision A's least input hold at sign-off is 15.5 ps
-# (scan_in[5], run R6b), so this starts no round there. The SDC's own
-# minimum is set back before the database and reports are written.
+# lanes' registers too, and the inputs' reference came earlier: 246.8 ps
+# into the tree against 258.1 ps at FF in revision B (run RB3), so an
+# input's hold there is about 11 ps shorter than here. The core clock's
+# inputs are therefore repaired as if they could change 9 ps before the
+# SDC's minimum, which with the margin above leaves them 14 ps here.
+# Revision A's least input hold at sign-off is 15.5 ps (scan_in[5], run
+# R6b), so this starts no round there. The SDC's own minimum is set back
+# before the database and reports are written.
 set port_hold_extra 9.0
 set port_reference [at_mean_arrival core_clk]
 set core_inputs [get_ports {elem_in_valid elem_in_data[*] elem_out_credit chain_in_*}]
