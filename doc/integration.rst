@@ -19,7 +19,8 @@ timing and physical design in Beaune-SPMV Specification.
 ===========
 
 The two revisions are compared below, with design values from the
-specification, section 5, and revision A's die area from run R6.
+specification, section 5, die areas from sign-off, and the sign-off status of release
+1.0 (run R7).
 
 ================  ===========================  ================================
 Item              Revision A                   Revision B
@@ -30,7 +31,7 @@ lanes             4 of 148.824 x 60.48 um      the same, at the same places
 netlist           RTL of commit 07d5b70        the same synthesized netlist
 bumps             32, 16 a net                 the same 32
 hand-off folder   ``build/handoff/spmv_core``  ``build/handoff/spmv_core_revb``
-sign-off          passed (runs R6 and R6b)     failed on slew (run RB3)
+sign-off          passed (run R7)              passed (run R7)
 ================  ===========================  ================================
 
 Revision B takes a strip of 8.277 um, 0.04 of revision A's width, off the
@@ -92,7 +93,7 @@ the ``elem_out`` group south of it. In revision B every north, south and
 west pin keeps revision A's layer, shape and coordinates, and every east
 pin its layer, shape, order and y, with x smaller by 8.277 um. ``make
 check-pins`` compares both revisions' DEF and abstract LEF against this
-rule. On run R6's and run RB3's layouts it passed with 241 pins and no
+rule. On the layouts of runs RB3 and R7 it passed with 241 pins and no
 difference.
 
 The west pins stand in seven groups, level with the lane scan pins or in
@@ -274,9 +275,9 @@ given below.
 =====  =====  =============  =============  ========================================
 Level  Share  A: VDD, VSS    B: VDD, VSS    Runs
 =====  =====  =============  =============  ========================================
-lane   1.0%   0.55%, 0.54%   the same lane  R6
-top    2.0%   0.67%, 0.81%   0.63%, 0.85%   R6b, RB3
-sum    3%     1.22%, 1.35%   1.18%, 1.39%   R6, RB3, ``make check-ir-sum``
+lane   1.0%   0.55%, 0.54%   the same lane  R7
+top    2.0%   0.67%, 0.81%   0.63%, 0.85%   R7
+sum    3%     1.22%, 1.35%   1.18%, 1.39%   R7, ``make check-ir-sum``
 =====  =====  =============  =============  ========================================
 
 The power figures of revision A are given below, over the workload run of
@@ -285,11 +286,11 @@ the testbench (specification, section 11).
 ========================  ======================  ===============================
 Figure                    Value                   Run
 ========================  ======================  ===============================
-tile power, estimate      137.85 mW               R6, sign-off
-lane power, estimate      29.15 mW each           R6, equal to R2
+tile power, estimate      137.85 mW               R7, sign-off
+lane power, estimate      29.15 mW each           R7, equal to R2
 SRAM macros, estimate     96.1 of 137.8 mW        R5, specification, section 6.3
 supply, estimate          197 mA a net at 0.7 V   specification, section 6.2
-idle standard-cell power  4.87 mW, 11.90% of the  R6, ``make check-idle-power``
+idle standard-cell power  4.87 mW, 11.90% of the  R7, ``make check-idle-power``
                           workload's 40.97 mW
                           (limit 15%)
 ========================  ======================  ===============================
@@ -299,8 +300,8 @@ counts each macro's own view at the workload's activity and adds the
 specification's stated power for that macro (specification, sections 3
 and 6.3). Every power and IR figure therefore rests on the typical-only
 views and the stated powers, and is an estimate. Revision B draws
-137.81 mW in sign-off's analysis (run RB3), and its idle power is 11.86%
-of the workload's standard-cell power (4.85 mW of 40.88 mW, run RB3,
+137.82 mW in sign-off's analysis (run R7), and its idle power is 11.86%
+of the workload's standard-cell power (4.85 mW of 40.88 mW, run R7,
 ``make check-idle-power REVISION=b``).
 
 9 Timing views
@@ -395,9 +396,9 @@ carry no data, and ``scan_en`` is held at 0 by case analysis. In the shift
 mode every port, ``scan_en`` included, has 40% of the 10 ns period. The
 table gives each port with these budgets and the worst flat slack through
 it over the four lanes, setup at SS and hold at FF in the func mode.
-Revision A's slacks are from ``make check-flat-timing`` on the layouts of
-run R6, and revision B's from ``make check-flat-timing REVISION=b`` on
-those of run RB3.
+Both revisions' slacks are from ``make check-flat-timing`` on the
+layouts of run R7 (``REVISION=b`` for revision B), and revision A's equal
+those of run R6.
 
 ===============  ===  =====  ======  =====  =======  =======  =======  =======
 Port             Dir  Width  Func    Shift  A setup  A hold   B setup  B hold
@@ -405,24 +406,24 @@ Port             Dir  Width  Func    Shift  A setup  A hold   B setup  B hold
                              (ns)    (ns)   (ns)     (ns)     (ns)     (ns)
 ===============  ===  =====  ======  =====  =======  =======  =======  =======
 ``clk``          in   1      clock   clock  n/a      n/a      n/a      n/a
-``rst_n``        in   1      0.647   4.0    +0.417   +0.069   +0.394   +0.126
+``rst_n``        in   1      0.647   4.0    +0.417   +0.069   +0.393   +0.126
 ``wake``         in   1      0.647   4.0    +0.647   +0.150   +0.637   +0.151
 ``elem_valid``   in   1      0.647   4.0    +0.602   +0.052   +0.621   +0.057
-``elem_data``    in   48     0.647   4.0    +0.668   +0.039   +0.660   +0.040
+``elem_data``    in   48     0.647   4.0    +0.668   +0.039   +0.659   +0.041
 ``elem_credit``  out  1      0.647   4.0    +0.731   +0.030   +0.804   +0.023
 ``vec_valid``    in   1      0.647   4.0    +0.596   +0.068   +0.574   +0.075
 ``vec_op``       in   3      0.647   4.0    +0.639   +0.076   +0.633   +0.078
 ``vec_flags``    in   3      0.647   4.0    +0.650   +0.079   +0.681   +0.082
 ``vec_last``     in   1      0.647   4.0    +0.629   +0.080   +0.651   +0.087
 ``vec_row``      in   8      0.647   4.0    +0.657   +0.077   +0.687   +0.079
-``vec_a``        in   32     0.647   4.0    +0.652   +0.045   +0.679   +0.047
+``vec_a``        in   32     0.647   4.0    +0.652   +0.045   +0.677   +0.047
 ``vec_b``        in   32     0.647   4.0    +0.666   +0.043   +0.650   +0.045
 ``vec_scalar``   in   32     0.647   4.0    +0.638   +0.041   +0.668   +0.042
-``res_valid``    out  1      0.647   4.0    +0.655   +0.044   +0.651   +0.059
-``res_data``     out  32     0.647   4.0    +0.842   +0.011   +0.862   +0.027
-``dot_valid``    out  1      0.647   4.0    +0.344   +0.053   +0.353   +0.050
-``dot_data``     out  32     0.647   4.0    +0.851   +0.019   +0.839   +0.031
-``busy``         out  1      0.647   4.0    +0.725   +0.035   +0.776   +0.047
+``res_valid``    out  1      0.647   4.0    +0.655   +0.044   +0.652   +0.059
+``res_data``     out  32     0.647   4.0    +0.842   +0.011   +0.862   +0.026
+``dot_valid``    out  1      0.647   4.0    +0.344   +0.053   +0.352   +0.050
+``dot_data``     out  32     0.647   4.0    +0.851   +0.019   +0.839   +0.030
+``busy``         out  1      0.647   4.0    +0.725   +0.035   +0.776   +0.046
 ``scan_en``      in   1      case 0  4.0    n/a      n/a      n/a      n/a
 ``scan_in``      in   4      0.647   4.0    +0.578   +0.116   +0.547   +0.113
 ``scan_out``     out  4      0.647   4.0    +0.334   +0.054   +0.363   +0.057
@@ -437,57 +438,46 @@ tree's clock gate, and the worst through ``scan_out`` at the top's
 ``scan_en`` are not timed as boundary groups. Every boundary slack is
 positive in both revisions. The smallest are the hold of ``res_data``
 (+0.011 ns) in revision A and of ``elem_credit`` (+0.023 ns) in revision
-B. Revision B's flat timing misses hold by 2.8 ps elsewhere, at the top's
-own element input registers (section 10).
+B. Over the whole flat netlist in the func mode revision A holds by 5.2 ps
+and revision B by 5.0 ps at FF, and both meet setup by 13.3 ps at SS (run
+R7).
 
 10 What is not signed off
 =========================
 
-The sign-off status by revision and level is given below.
+Release 1.0 is commit 2dce302, and its ``make signoff`` from a clean
+checkout (run R7) gave the status below.
 
 ========  =====  ==================================================  ====
-Revision  Level  Status                                              Runs
+Revision  Level  Status                                              Run
 ========  =====  ==================================================  ====
-A         lane   SIGNOFF PASS                                        R6
-A         top    SIGNOFF PASS on run R6's layout                     R6b
-B         lane   the lane of revision A, unchanged                   R6
-B         top    SIGNOFF FAIL on slew (7 pins), flat hold -2.8 ps    RB3
+A and B   lane   SIGNOFF PASS, one lane for both revisions           R7
+A         top    SIGNOFF PASS, own checks passed                     R7
+B         top    SIGNOFF PASS, own checks and pins passed            R7
 ========  =====  ==================================================  ====
 
-Revision A's top failed sign-off in run R6 only on the equivalence of the
-lanes' scan inputs, which the balanced chains rewire. Its sign-off
-configuration then held those inputs at 0, and the top's sign-off run
-again on the same layout passed (run R6b). Revision A has therefore not
-yet passed one uninterrupted ``make signoff`` at the commit that is
-released.
+The items below are outside what sign-off and the project's checks
+cover, or rest on estimates.
 
-The items below are open or rest on estimates.
-
-- Revision B's top failed sign-off's electrical check in run RB3: 7 pins
-  over the 0.32 ns slew limit (worst 0.367 ns), on three vector bank
-  write-data nets that the routed ECO stage had buffered with delay cells.
-  The ECO stage has been corrected and revision B's layout has not been
-  rebuilt with it. Its flat timing misses hold by 2.8 ps at
-  ``u_ingress/port_data[38]`` to ``[42]``, whose clock arrives 37 ps
-  after the port registers' mean, while the top's own sign-off passes
-  hold by 5.1 ps. Both stand in the project's open items.
-- The DRC deck judged 108 of revision B's 540 windows (run RB3).
 - Power and IR figures rest on the typical-only SRAM views and the
   specification's stated SRAM powers, and are estimates (section 8).
-- The SRAM macros have no layout. The GDS holds them as empty outlines, so
-  DRC and LVS do not cover their inside (runs R2, R4 and R6).
-- The DRC deck judged 114 of the top's 567 windows (run R6) and 36 of the
-  lane's 105 (run R2), as sign-off draws them. Sign-off's antenna check was
-  not applicable at either level (run R6).
-- The top's equivalence was compared with ``scan_en`` and
-  ``u_lane*/scan_in*`` held at 0. Its comparison with the RTL is not a full
-  proof, since 9 of 18,056 compare points rest on 20,000 random cycles (run
-  R6b). Shift through every chain is checked separately by ``make
-  check-scan-core`` (run R6).
 - The SRAM views are typical only, so timing through the macros at SS and
   FF uses the typical view with a 10% derate (specification, section 4.1).
+- The SRAM macros have no layout. The GDS holds them as empty outlines, so
+  DRC and LVS do not cover their inside.
+- The DRC deck judged 114 of revision A's 567 windows, 108 of revision B's
+  540 and 36 of the lane's 105, as sign-off draws them (run R7). Sign-off's
+  antenna check is not applicable at either level, since the kit has no
+  antenna rules.
+- The top's equivalence was compared with ``scan_en`` and
+  ``u_lane*/scan_in*`` held at 0. Its comparison with the RTL is not a full
+  proof, since 9 of 18,056 compare points rest on 20,000 random cycles.
+  Shift through every chain is checked separately by ``make
+  check-scan-core`` (run R7).
 - The lane's views are abstracts, and flat timing across the lane
   boundary is run only by the project (section 9.4).
+- Sign-off ran without its ``--release`` bars, since the configurations
+  declare no fault or extra bench for them.
 - The worst VDD point of the top is a filler row in a channel between
   lanes, fed along the M1 and M2 rails from the band (run G1). It is
   within the top's share and was left as it is.

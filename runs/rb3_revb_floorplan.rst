@@ -108,9 +108,12 @@ The five failing endpoints are ``u_ingress/port_data[38]`` to ``[42]``,
 launched from the ``elem_in_valid`` port. Their clock arrives 283.9 ps
 into the tree at FF, 37 ps after the port registers' mean that sets the
 input's budget. The top's own sign-off, with the lanes timed by their
-views, passes hold by 5.1 ps, which is the ECO stage's margin, and the
-flat netlist puts the tree's loads inside the lanes, so the same paths
-read 8 ps worse. Both misses stand in ``signoff/pending``.
+views, passes hold on the same paths by 8.0 ps. The difference is in the
+input's reference. The SDC takes it from the mean clock arrival at the
+registers it finds, and with the lanes linked flat the lanes' registers
+join the mean, which then falls 11.3 ps earlier at FF (246.8 ps into the
+tree against 258.1 ps). Both misses stand in ``signoff/pending``, and run
+R7 rebuilt revision B with the ECO stage's repair of both.
 
 =================================  ==================  ==================
 Figure                             R6 and R6b (A)      RB3 (B)

@@ -25,20 +25,20 @@ spmv_core_revb,bench_spmv_cycles,2008
 spmv_core_revb,bench_spmv_end_ns,6052
 spmv_core_revb,bench_spmv_nonzeros,7200
 spmv_core_revb,bench_spmv_start_ns,3691
-spmv_core_revb,cell_area_um2,5067.7
+spmv_core_revb,cell_area_um2,5068.56
 spmv_core_revb,core_area_um2,52053.6
 spmv_core_revb,die_area_um2,52563.1
 spmv_core_revb,excepted_endpoints,76
 spmv_core_revb,exceptions,18
-spmv_core_revb,hold_slack_ns,0.005073
+spmv_core_revb,hold_slack_ns,0.005372
 spmv_core_revb,max_delays_ns,6.176
 spmv_core_revb,period_ns,1.176
 spmv_core_revb,power_mw,137.815
-spmv_core_revb,setup_slack_ns,0.039901
+spmv_core_revb,setup_slack_ns,0.03717
 spmv_core_revb,spmv_nonzeros_per_cycle,3.58566
 spmv_core_revb,synth_cells,35430
 spmv_core_revb,timed_endpoints,24236
-spmv_core_revb,wire_length_um,324610
+spmv_core_revb,wire_length_um,324694
 spmv_lane,bench_accumulate_loop_cycles,6
 spmv_lane,bench_chain_hop_cycles,5
 spmv_lane,bench_spmv_cycles,2008

@@ -11,61 +11,55 @@ revision B, whose outline leaves a strip of 4% of the width on the east edge to 
 
 ![Routed top level of run R6, cells coloured by unit](runs/routed_core.png)
 
-The picture shows the routed top level of revision A in run R6 with each standard cell coloured
-by its unit (`make core-picture`). Revision B's is `runs/routed_core_revb.png` (run RB3, `make
-core-picture REVISION=b`) and the lane partition's `runs/routed_lane.png` (`make lane-picture`).
+The picture shows the routed top level of revision A with each standard cell coloured by its unit
+(`make core-picture`, run R6, whose layout run R7 reproduced). Revision B's is
+`runs/routed_core_revb.png` (run R7, `make core-picture REVISION=b`) and the lane partition's
+`runs/routed_lane.png` (`make lane-picture`).
 
 ## Status
 
-**Revision B is not signed off, and release 1.0 has not been made.** Revision A is signed off at
-both levels, though not yet by one uninterrupted run at the release commit.
+**Release 1.0 is commit 2dce302, signed off at both levels in both revisions.** One `make
+signoff` from a clean checkout of it (run R7) built the lane and both revisions of the top from
+one synthesized netlist, and gave SIGNOFF PASS on the lane and on both revisions. The project's
+own checks passed on both revisions, and the pin comparison shows that only the east edge moved,
+by exactly the strip's width of 8.277 um.
 
-The RTL is frozen at commit 07d5b70 (`doc/spec.rst`, section 12), and both revisions are placed
-and routed from its one synthesized netlist on the same lane. In run R6 (`make signoff` from a
-clean checkout of commit 83c234e) the lane passed sign-off (`SIGNOFF PASS spmv_lane`) and
-revision A's top failed only the equivalence of the lanes' scan inputs, which the balanced scan
-chains rewire. With those inputs held in the top's configuration, its sign-off run again on the
-same layout passed (`SIGNOFF PASS spmv_core`, run R6b).
-
-Revision B takes a strip of 8.277 um off the east edge and has a floorplan of its own
-(`doc/spec.rst`, section 5.4). Run RB3 built it to GDS at commit 63f8036 and its sign-off failed
-one check: 7 pins over the 0.32 ns slew limit (worst 0.367 ns), on three write-data nets that the
-routed ECO stage had buffered with delay cells. The ECO stage has been corrected since, and
-revision B's layout has not been rebuilt with it. The project's flat timing of revision B also
-misses hold by 2.8 ps at five element input registers. Both misses stand in `signoff/pending`.
-Everything else passed, DRC and LVS among it, and the pin comparison shows only the east edge
-moved, by exactly the strip's width.
+The RTL is frozen at commit 07d5b70 (`doc/spec.rst`, section 12). Revision B keeps revision A's
+lanes, bank column, bumps and every north, south and west pin, and has a floorplan of its own for
+the narrower band (`doc/spec.rst`, section 5.4). `signoff/pending` holds no open item.
 
 ## Targets and results
 
-The table gives each target of the specification with the measured figure of each revision and
-the run that gave it. Sign-off figures come from `signoff run` on each level, recorded in
-`runs/signoff.csv`, and the project's own checks ran on the sign-off layouts and parasitics.
-Revision A's figures are from runs R6 and R6b, built from a clean checkout of commit 83c234e, and
-revision B's from run RB3, built at commit 63f8036. The lane is the same in both.
-Figures that rest on the typical-only SRAM views, power and IR drop among them, are estimates.
+The table gives each target of the specification with the measured figure of each revision. All
+figures are from run R7, `make signoff` on a clean checkout of commit 2dce302: sign-off figures
+from `signoff run --record` on each level (`runs/signoff.csv`), and the project's own checks on
+the sign-off layouts and parasitics. The lane is the same in both revisions. Figures that rest
+on the typical-only SRAM views, power and IR drop among them, are estimates.
 
-| Target | Specification | Revision A | Revision B | Runs |
-|---|---|---|---|---|
-| Sustained SpMV throughput | at least 3.2 nonzeros a cycle | 3.59 (7,200 in 2,008 cycles) | 3.59, the same netlist | sign-off bench, R4, R6b, RB3 |
-| Accumulate loop | at most 7 cycles | 6 | 6 | sign-off bench, R4, RB3 |
-| Chain hop | at most 6 cycles | 5 | 5 | sign-off bench, R4, RB3 |
-| Core clock at SS 0.63 V 100 C, setup | 1.176 ns, 35 ps uncertainty | lane +0.013 ns, top +0.041 ns, flat +0.013 ns | top +0.040 ns, flat +0.013 ns | R6, R6b, RB3, flat timing |
-| Hold at SS and FF | 8 ps uncertainty | lane +0.005 ns, top +0.007 ns, flat +0.005 ns (FF) | top +0.005 ns, flat **-0.003 ns** (FF), open | R6, R6b, RB3, flat timing |
-| Slew, capacitance, fanout | sign-off electrical check | passed | **7 pins over the slew limit** (worst 0.367 ns of 0.32), open | R6b, RB3 |
-| Port-register skew | sign-off clocks check | passed (top 37.7 ps at SS, core clock) | passed (43.9 ps) | R6b, RB3 |
-| SLVT share | at most 35% of cells | lane 26.6%, top 22.9%, all levels 25.4% | top 22.95%, all levels 25.43% | `make check-slvt`, R6, RB3 |
-| Lane utilization | 54% | 53.4% placed, 54.6% routed | the same lane | R2 |
-| Top-level region utilization | 48% (A), about 55% (B) | 47.5% placed (48.2% with taps) | 53.8% placed (54.5% with taps) | R6, RB3 |
-| Channels between partitions | at most 10 um | 7.2 um between lanes, 6.5 um to the banks | the same | R4, RB3, `make core-check` |
-| Outline | about 1.3 times as tall as wide; B 0.96 of A's width | 206.928 x 264.6 um, 1.28 | 198.651 x 264.6 um, 1.33 (52,563.1 um2, goal 52,678) | R4, RB3 |
-| Pins | B: only the east edge moves | | 241 pins, north, south and west unchanged, east moved 8.277 um | `make check-pins`, RB3 |
-| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | lane 0.55%; top 0.67% VDD and 0.81% VSS; sum 1.22% and 1.35% | top 0.63% VDD and 0.85% VSS; sum 1.18% and 1.39% | R6, R6b, RB3, `make check-ir-sum` |
-| Idle power | at most 15% of the workload's | 11.90% (4.87 mW idle, 40.97 mW workload, routed) | 11.86% (4.85 mW idle, 40.88 mW workload, routed) | `make check-idle-power`, R6, RB3 |
-| Scan | 21 chains, at most 830 flops (`doc/spec.rst`, section 8) | 21 chains shift through; lane chains 830 flops (127 or 130 of them at the top), top core chains 823 to 826, ring chain 111 | 21 chains shift through, the same lengths | `make check-scan-core`, R6, RB3 |
-| DRC and LVS | no error beyond a stock block's | passed | passed | R6b, RB3 |
-| Lane cells | about 20,000 | 20,045 at queue depth 32 | the same lane | S2 |
-| Top cells | 17,000 planned, corrected to 35,000 | 35,430 after synthesis, 37,440 routed | 37,457 routed | R6, RB3 |
+| Target | Specification | Revision A | Revision B |
+|---|---|---|---|
+| Sustained SpMV throughput | at least 3.2 nonzeros a cycle | 3.59 (7,200 in 2,008 cycles) | the same netlist |
+| Accumulate loop | at most 7 cycles | 6 | 6 |
+| Chain hop | at most 6 cycles | 5 | 5 |
+| Core clock at SS 0.63 V 100 C, setup | 1.176 ns, 35 ps uncertainty | lane +0.013 ns, top +0.041 ns, flat +0.013 ns | top +0.037 ns, flat +0.013 ns |
+| Hold at SS and FF | 8 ps uncertainty | lane +0.005 ns, top +0.007 ns, flat +0.005 ns (FF) | top +0.005 ns, flat +0.005 ns (FF) |
+| Slew, capacitance, fanout | sign-off electrical check | passed | passed |
+| Port-register skew | sign-off clocks check | passed (core clock 31.1 ps, ring clock 37.7 ps at SS) | passed (core clock 37.5 ps, ring clock 43.9 ps at SS) |
+| SLVT share | at most 35% of cells | lane 26.6%, top 22.9%, all levels 25.4% | top 23.0%, all levels 25.4% |
+| Lane utilization | 54% | 53.4% placed, 54.6% routed | the same lane |
+| Top-level region utilization | 48% (A), about 55% (B) | 47.5% placed (48.2% with taps) | 53.8% placed (54.5% with taps) |
+| Channels between partitions | at most 10 um | 7.2 um between lanes, 6.5 um to the banks | the same |
+| Outline | about 1.3 times as tall as wide, B 0.96 of A's width | 206.928 x 264.6 um, 1.28 | 198.651 x 264.6 um, 1.33 (52,563.1 um2, goal 52,678) |
+| Pins | B: only the east edge moves | 241 pins | north, south and west unchanged, east moved 8.277 um |
+| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | lane 0.55%, top 0.67% VDD and 0.81% VSS, sum 1.22% and 1.35% | top 0.63% VDD and 0.85% VSS, sum 1.18% and 1.39% |
+| Idle power | at most 15% of the workload's | 11.90% (4.87 mW idle, 40.97 mW workload) | 11.86% (4.85 mW idle, 40.88 mW workload) |
+| Scan | 21 chains, at most 830 flops (`doc/spec.rst`, section 8) | 21 chains shift through, lane chains 830 flops, top core chains 823 to 826, ring chain 111 | 21 chains shift through, the same lengths |
+| DRC and LVS | no error beyond a stock block's | passed | passed |
+| Lane cells | about 20,000 | 20,045 at queue depth 32 (run S2) | the same lane |
+| Top cells | 17,000 planned, corrected to 35,000 | 35,430 after synthesis, 37,440 routed | the same netlist, 37,459 routed |
+
+Revision B's utilization and channel figures are from its placement report in run R7, and the lane
+utilization is that of runs R2 and R7.
 
 ## Checks beside sign-off
 
@@ -73,21 +67,26 @@ The project's own scripts cover what `signoff` does not measure: a four-state si
 RTL in Icarus, scan shift through every chain, the SLVT share, idle power against the workload,
 the sum of both levels' IR drops, flat timing across the hierarchy with the slack through each
 lane port, the floorplan check, and the comparison of revision B's pins with revision A's (`make
-checks-all`, `make checks-top REVISION=b`, `make check-pins`). On revision A's sign-off layouts and parasitics (run R6) every one of them passed. On revision
-B's (run RB3) all passed but flat timing, which misses hold by 2.8 ps. The flat check also gives
-the slack through each lane port in both revisions (`doc/integration.rst`, section 9.4).
+checks-all`, `make checks-top REVISION=b`, `make check-pins`). In run R7 every one of them passed
+on both revisions. The pin comparison passed with 241 pins: every north, south and west pin has
+revision A's layer, shape and coordinates, and every east pin keeps its layer, shape, order and y
+with x moved by 8.277 um. The flat check also gives the slack through each lane port in both
+revisions (`doc/integration.rst`, section 9.4).
 
 ## Release 1.0
 
-Release 1.0 is to be `make signoff` from a clean checkout of the release commit, building the lane
-and both revisions from one netlist, with sign-off on all three, the project's own checks and the
-pin comparison, recorded in `runs/` and `runs/signoff.csv`. It has not been run. Revision B's
-layout must first be rebuilt with the corrected ECO stage and its flat hold mended, and no commit
-is marked as the release.
+Release 1.0 is commit 2dce302. Its `make signoff` (run R7, `runs/r7_release.rst`) ran in one
+piece on a clean checkout with an empty home folder and took 5 h 39 min. It gave SIGNOFF PASS on the
+lane and on both revisions of the top, and every own check and the pin comparison passed. Both
+revisions' hand-off views were built in the same run (`make handoff REVISION=a` and `b`, in
+`build/handoff/`), and `doc/integration.rst` describes them.
 
-The hand-off of each revision is `make handoff REVISION=a` or `b` (`doc/integration.rst`). Revision
-B's was gathered from run RB3. Revision A's ECO and view stages have changed since run R6 (a
-resolved SDC for each mode), so its hand-off is built again by the release run.
+What the release does not sign off is listed in `doc/integration.rst`, section 10. In short:
+
+- The SRAM macros are typical-only abstracts without layout, so timing through them, power and IR
+  drop are estimates, and DRC and LVS do not see inside them.
+- The DRC deck judged a subset of each level's windows, as sign-off draws them.
+- Sign-off ran without its `--release` bars, which these configurations do not use.
 
 ## Use
 
