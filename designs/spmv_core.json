@@ -37,7 +37,8 @@
       "+test=idle",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -43,7 +43,8 @@
       "+test=idle",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=clear"
     ]
   },
   "spec": "doc/spec.rst",

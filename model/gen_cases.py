@@ -171,8 +171,8 @@ class Case:
     def axpy(self, scalar, a, b, destination, clear=0):
         self.elem(axpy_element(scalar, a, b, destination, clear))
 
-    def scale(self, scalar, a, destination, clear=0):
-        self.elem(scale_element(scalar, a, destination, clear))
+    def scale(self, scalar, a, destination, clear=0, ignored=0):
+        self.elem(scale_element(scalar, a, destination, clear, ignored))
 
     def send(self, bank):
         self.elem(send_element(bank))
@@ -191,8 +191,9 @@ class Case:
     def chain(self, tag, value, timed=False):
         self.op(stim_word(STIM_CHAIN_TIMED if timed else STIM_CHAIN, (tag << 32) | value))
 
-    def ring(self, op, hop, address, data, gap=0, count=4):
-        self.op(stim_word(STIM_RING, ((count & 3) << 40) | (gap << 32) | ring_frame(op, hop, address, data)))
+    def ring(self, op, hop, address, data, gap=0, count=4, in_reset=0):
+        self.op(stim_word(STIM_RING, (in_reset << 44) | ((count & 3) << 40) | (gap << 32)
+                          | ring_frame(op, hop, address, data)))
 
     def ring_access(self, op, address, data=0, gap=0):
         self.ring(op, 0, address, data, gap)
@@ -1221,6 +1222,73 @@ def run_order():
     return case
 
 
+def run_clear():
+    case = Case("clear", 0x570C)
+    rng = case.rng
+    block = random_block(rng, 1800, 256, LANE_ROWS)
+
+    # chain head, so that every DOT total leaves at once
+    case.ring_access(RING_WRITE, RING_CONTROL, 1)
+    case.load_block(block, range(256))
+    for bank in (BANK_X, BANK_R, BANK_P):
+        case.fill_bank(bank, [random_value(rng) for _ in range(TILE_ROWS)])
+
+    def product():
+        case.clear()
+        for _ in range(60):
+            case.x(rng.randrange(256), random_value(rng))
+        case.fence(60)
+        case.wait_out()
+
+    def read_back(step):
+        for row in range(0, TILE_ROWS, step):
+            case.vrd(BANK_Q, row)
+        for row in rng.sample(range(TILE_ROWS), 8):
+            case.vrd(BANK_P, row)
+            case.vrd(BANK_R, row)
+        case.wait_out()
+
+    # clear flag on passes that read no q: q keeps its products
+    product()
+    case.axpy(f32(1.0), BANK_X, BANK_R, BANK_P, clear=1)
+    read_back(3)
+    product()
+    case.scale(f32(1.0), BANK_R, BANK_P, clear=1)
+    read_back(3)
+    product()
+    case.dot(1, BANK_X, BANK_R, 0, clear=1)
+    case.wait_chain()
+    read_back(3)
+
+    # q in the unused b field of SCALE, other banks, and two passes in a row
+    product()
+    case.scale(f32(-0.5), BANK_X, BANK_R, clear=1, ignored=0x3)
+    case.axpy(f32(2.0), BANK_P, BANK_X, BANK_R, clear=1)
+    case.dot(2, BANK_R, BANK_P, 0, clear=1)
+    case.wait_chain()
+    read_back(5)
+
+    # passes that read q without the flag keep it, and with the flag clear it
+    product()
+    case.axpy(f32(0.5), BANK_X, BANK_Q, BANK_P)
+    case.dot(3, BANK_Q, BANK_Q, 0)
+    case.wait_chain()
+    read_back(5)
+    case.axpy(f32(1.0), BANK_Q, BANK_X, BANK_P, clear=1)
+    read_back(5)
+    product()
+    case.scale(f32(1.0), BANK_Q, BANK_R, clear=1)
+    read_back(7)
+    product()
+    case.dot(4, BANK_X, BANK_Q, 0, clear=1)
+    case.wait_chain()
+    read_back(7)
+    case.fence(0)
+    case.wait_out()
+    case.end()
+    return case
+
+
 def run_loopback():
     case = Case("loopback", 0x5707)
     rng = case.rng
@@ -1459,6 +1527,31 @@ def run_ring_reset():
     case.ring_reset(4)
     case.ring_access(RING_READ, RING_CONTROL)
 
+    # ring reset ending inside a frame: its first bytes arrive in reset and its tail is dropped
+    for in_reset in (1, 2, 3):
+        case.ring_reset(4, background=1)
+        case.ring(RING_WRITE, 1, RING_CONTROL, 1, in_reset=in_reset)
+        case.ring(RING_READ, 0, RING_ID, 0)
+        case.idle(20)
+        case.ring(RING_READ, 0, RING_ID, 0)
+        case.wait_ring()
+    case.ring_reset(4, 3100, background=1)
+    case.ring(RING_WRITE, 0, RING_CONTROL, 1, in_reset=2)
+    case.ring(RING_READ, 0, RING_CONTROL, 0)
+    case.wait_ring()
+
+    # frames cut after 1, 2 and 3 bytes by a reset upstream, then whole frames at the shortest spacing
+    case.ring_access(RING_WRITE, RING_CONTROL, 1)
+    for count in (1, 2, 3):
+        case.ring(RING_READ, 0, RING_ID, 0, count=count)
+        for _ in range(4):
+            case.ring(RING_READ, 0, RING_ID, 0)
+        case.ring(RING_WRITE, 1, RING_CONTROL, 1)
+        case.wait_ring()
+        case.ring_access(RING_READ, RING_CONTROL)
+    case.idle(300)
+    case.probe_head(12, upstream())
+
     # even and odd numbers of writes ahead of a ring reset
     for values in ((1, 1), (1, 0, 1)):
         for value in values:
@@ -1491,19 +1584,23 @@ def run_ring():
     case = Case("ring", 0x570B)
     rng = case.rng
 
-    # own registers, with and without gaps between bytes
+    # own registers
     case.ring_access(RING_READ, RING_ID)
-    case.ring_access(RING_WRITE, RING_CONTROL, 1, gap=3)
+    case.ring_access(RING_WRITE, RING_CONTROL, 1)
     case.ring_access(RING_READ, RING_CONTROL)
     case.ring_access(RING_WRITE, RING_CONTROL, 0xFE)
-    case.ring_access(RING_READ, RING_CONTROL, gap=1)
+    case.ring_access(RING_READ, RING_CONTROL)
     case.ring_access(RING_WRITE, RING_CONTROL, 0xFF)
     case.ring_access(RING_WRITE, RING_ID, 0x77)
     case.ring_access(RING_READ, RING_STATUS)
     case.ring_access(RING_READ, RING_STATUS_CLEAR)
     for address in (0x04, 0x10, 0x80, 0xFF):
         case.ring_access(RING_WRITE, address, rng.getrandbits(8))
-        case.ring_access(RING_READ, address, gap=2)
+        case.ring_access(RING_READ, address)
+
+    # a frame with gaps between its bytes is dropped, and the whole frame after it is taken
+    case.ring(RING_WRITE, 0, RING_CONTROL, 0, gap=3)
+    case.ring_access(RING_READ, RING_CONTROL)
 
     # forwarded with the hop count decremented, not applied here
     for op, hop in ((RING_WRITE, 1), (RING_READ, 2), (RING_WRITE, 0x100), (RING_READ, 0x3FFF),
@@ -1515,7 +1612,7 @@ def run_ring():
     # responses pass through unchanged
     for hop in (0, 7, 0x3FFF):
         case.ring(RING_RESPONSE, hop, RING_CONTROL, 0)
-    case.ring(RING_RESPONSE, 0, RING_STATUS_CLEAR, 0x1F, gap=4)
+    case.ring(RING_RESPONSE, 0, RING_STATUS_CLEAR, 0x1F)
     case.wait_ring()
     case.ring_access(RING_READ, RING_CONTROL)
 
@@ -1571,6 +1668,7 @@ RUNS = [
     ("core_reset", run_core_reset),
     ("ring_reset", run_ring_reset),
     ("ring", run_ring),
+    ("clear", run_clear),
 ]
 
 

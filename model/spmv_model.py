@@ -188,7 +188,6 @@ class Tile:
 
         # ring domain
         self.ring_control = 0
-        self.ring_partial = []
 
         self.out = []
         self.chain = []
@@ -457,13 +456,11 @@ class Tile:
         elif address == RING_STATUS_CLEAR:
             self.status &= ~data & 0x1F
 
-    def ring_bytes(self, values):
-        for value in values:
-            self.ring_partial.append(value & 0xFF)
-            if len(self.ring_partial) == 4:
-                frame = sum(byte << (8 * k) for k, byte in enumerate(self.ring_partial))
-                self.ring_partial = []
-                self.ring_in(frame)
+    def ring_bytes(self, values, gap=0):
+        # An idle cycle ends a frame, and the bench leaves one after every RING operation, so only four
+        # bytes without a gap make a frame and every other operation is dropped whole.
+        if len(values) == 4 and gap == 0:
+            self.ring_in(sum((value & 0xFF) << (8 * k) for k, value in enumerate(values)))
 
     def ring_in(self, frame):
         op, hop, address, data = ring_fields(frame)
@@ -524,7 +521,6 @@ class Tile:
     def ring_reset(self):
         self.ring_control = 0
         self.core_control = 0
-        self.ring_partial = []
 
 
 # ============================================================================
@@ -537,6 +533,7 @@ class Stimulus:
         self.loopback = False
         self.looped = 0
         self.ended = False
+        self.ring_reset_beside = False
 
     def apply(self, word):
         op = word >> 60
@@ -544,6 +541,8 @@ class Stimulus:
         tile = self.tile
         if self.ended:
             raise ModelError("op after END")
+        reset_beside = self.ring_reset_beside
+        self.ring_reset_beside = False
 
         if op == STIM_END:
             self.ended = True
@@ -560,9 +559,18 @@ class Stimulus:
             tile.chain_in((payload >> 32) & 0xF, payload & 0xFFFFFFFF)
         elif op == STIM_RING:
             count = (payload >> 40) & 0x7 or 4
+            gap = (payload >> 32) & 0xFF
+            in_reset = (payload >> 44) & 0x3
             if count > 4:
                 raise ModelError("ring frame of %d bytes" % count)
-            tile.ring_bytes([(payload >> (8 * k)) & 0xFF for k in range(count)])
+            if in_reset:
+                # the first bytes arrive in reset and the tail is dropped, so nothing is delivered
+                if not reset_beside:
+                    raise ModelError("ring frame across a reset release without a ring reset running beside")
+                if count != 4 or gap:
+                    raise ModelError("ring frame across a reset release must be four bytes without gaps")
+            else:
+                tile.ring_bytes([(payload >> (8 * k)) & 0xFF for k in range(count)], gap)
         elif op == STIM_IDLE:
             if payload & 0xFFFFFFFF >= SETTLE_CYCLES:
                 tile.settle()
@@ -578,6 +586,7 @@ class Stimulus:
             tile.core_reset()
         elif op == STIM_RING_RESET:
             tile.ring_reset()
+            self.ring_reset_beside = bool((payload >> 40) & 1)
         elif op == STIM_LOOPBACK:
             self.loopback = (payload & 0xF) != 0
             self.looped = len(tile.out)

@@ -169,8 +169,11 @@ module spmv_core_tb;
   logic [31:0] frame_request;
   int          frame_bytes;
   int          frame_gap;
+  int          frame_edge;
   int          frame_requests;
   int          frames_served;
+  int          ring_edges;
+  int          ring_release_edge;
   logic        frame_valid;
   logic [31:0] frame_data;
   int          ring_errors;
@@ -185,8 +188,10 @@ module spmv_core_tb;
     .request_frame  (frame_request),
     .request_bytes  (frame_bytes),
     .request_gap    (frame_gap),
+    .request_edge   (frame_edge),
     .request_count  (frame_requests),
     .served_count   (frames_served),
+    .ring_edges     (ring_edges),
     .frame_valid    (frame_valid),
     .frame_data     (frame_data),
     .errors         (ring_errors)
@@ -590,8 +595,26 @@ module spmv_core_tb;
       @(negedge clk);
   endtask
 
-  task automatic send_frame(input logic [31:0] frame, input int bytes, input int gap);
+  // A frame with bytes in reset is placed against the release of the ring reset running beside it.
+  // The tile takes ring_in from the third ring edge after the pin rises (two synchronizer stages and
+  // the input register), and a byte that the agent drives at one edge is sampled at the next, so
+  // byte 0 is driven at the edge 2 - in_reset after the one that the pin rises behind.
+  task automatic send_frame(input logic [31:0] frame, input int bytes, input int gap, input int in_reset);
     int waited;
+    frame_edge = 0;
+    if (in_reset > 0) begin
+      waited = 0;
+      while (ring_release_edge < 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > WAIT_LIMIT) begin
+          error("time-out waiting for a ring reset beside a frame with bytes in reset");
+          verdict(1'b1);
+        end
+      end
+      frame_edge        = ring_release_edge + 2 - in_reset;
+      ring_release_edge = -1;
+    end
     frame_request = frame;
     frame_bytes   = bytes;
     frame_gap     = gap;
@@ -656,7 +679,8 @@ module spmv_core_tb;
       offset = 0.001;
     @(posedge ring_clk);
     #(offset);
-    ring_rst_n = 1'b0;
+    ring_release_edge = ring_edges + low_cycles;
+    ring_rst_n        = 1'b0;
     repeat (low_cycles)
       @(posedge ring_clk);
     #(offset);
@@ -742,7 +766,7 @@ module spmv_core_tb;
         OP_CHAIN_TIMED:
           send_chain(word[35:0], 1'b1);
         OP_RING:
-          send_frame(word[31:0], word[42:40] == 3'd0 ? 4 : int'(word[42:40]), int'(word[39:32]));
+          send_frame(word[31:0], word[42:40] == 3'd0 ? 4 : int'(word[42:40]), int'(word[39:32]), int'(word[45:44]));
         OP_IDLE:
           repeat (int'(word[31:0]))
             @(negedge clk);
@@ -758,7 +782,8 @@ module spmv_core_tb;
             core_reset(word);
         end
         OP_RING_RESET: begin
-          ring_reset_word = word;
+          ring_reset_word   = word;
+          ring_release_edge = -1;
           if (word[40])
             -> ring_reset_start;
           else
@@ -863,7 +888,9 @@ module spmv_core_tb;
     frame_request    = '0;
     frame_bytes      = 4;
     frame_gap        = 0;
+    frame_edge       = 0;
     frame_requests   = 0;
+    ring_release_edge = -1;
     chain_request    = '0;
     chain_request_timed = 1'b0;
 

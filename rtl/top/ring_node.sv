@@ -70,6 +70,7 @@ module ring_node
   // Clock gate
   // ==========================================================================
   assign gate_enable = byte_valid
+                     | (byte_count != 2'd0)
                      | (send_left != 2'd0)
                      | ring_control_write
                      | ring_clear_write
@@ -86,11 +87,15 @@ module ring_node
   // ==========================================================================
   // Frame assembly
   // ==========================================================================
+  // An idle cycle ends a frame, so the bytes of a frame cut by a reset are
+  // dropped and the next frame is taken from its first byte.
   always_ff @(posedge gated_clk) begin
     if (!ring_rst_n) begin
       byte_count <= 2'd0;
     end else if (byte_valid) begin
       byte_count <= byte_count + 2'd1;
+    end else begin
+      byte_count <= 2'd0;
     end
   end
 

@@ -197,7 +197,8 @@ module sequencer
       beat_b_select    <= job_has_b ? job_code_b : VEC_Q;
       beat_flags[0]    <= job_is_pass & (job_code_a == VEC_Q);
       beat_flags[1]    <= job_has_b & (job_code_b == VEC_Q);
-      beat_flags[2]    <= job_is_dot ? job_data[16] : (job_is_write_pass & job_tag[0]);
+      beat_flags[2]    <= (job_is_dot ? job_data[16] : (job_is_write_pass & job_tag[0]))
+                        & ((job_is_pass & (job_code_a == VEC_Q)) | (job_has_b & (job_code_b == VEC_Q)));
       if (job_is_read) begin
         beat_op <= LANE_READQ;
       end else begin

@@ -15,9 +15,9 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspa
 
 from model.spmv_model import (  # noqa: E402
     BANK_P, BANK_Q, BANK_R, BANK_X, LANES, RING_CONTROL, RING_ID, RING_READ, RING_RESPONSE, RING_WRITE,
-    STATUS_OVERFLOW, STATUS_UNSUPPORTED, ModelError, Tile,
+    STATUS_OVERFLOW, STATUS_UNSUPPORTED, STIM_RING, STIM_RING_RESET, ModelError, Stimulus, Tile,
     axpy_element, clear_element, col_element, dot_element, element, fence_element, load_element,
-    nz_element, ring_frame, scale_element, vrd_element, vwr_element, x_element,
+    nz_element, ring_frame, scale_element, stim_word, vrd_element, vwr_element, x_element,
 )
 
 failures = []
@@ -109,6 +109,22 @@ except ModelError:
 
 
 # ============================================================================
+# Clear flag: only a pass that reads q clears it
+# ============================================================================
+
+tile = Tile()
+feed(tile, [load_element(), nz_element(0, 0, f32(1.0))])
+feed(tile, [col_element(lane, 0, 0, 1 if lane == 0 else 0) for lane in range(LANES)])
+feed(tile, [vwr_element(bank, index, f32(1.0)) for bank in (BANK_X, BANK_R, BANK_P) for index in range(1024)])
+feed(tile, [clear_element(), x_element(0, f32(3.0))])
+feed(tile, [axpy_element(f32(1.0), BANK_X, BANK_R, BANK_P, 1), scale_element(f32(1.0), BANK_R, BANK_P, 1, 0x3),
+            dot_element(1, BANK_X, BANK_R, 0, 1), vrd_element(BANK_Q, 0)])
+check("clear flag without a q operand keeps q", tile.out[-1] & 0xFFFFFFFF, f32(3.0))
+feed(tile, [axpy_element(f32(1.0), BANK_Q, BANK_X, BANK_P, 1), vrd_element(BANK_Q, 0), vrd_element(BANK_P, 0)])
+check("clear flag with q as a clears q", [word & 0xFFFFFFFF for word in tile.out[-2:]], [0, f32(4.0)])
+
+
+# ============================================================================
 # FENCE reply: lane writes ahead of it are done once it is seen
 # ============================================================================
 
@@ -139,6 +155,29 @@ tile.ring_in(ring_frame(RING_WRITE, 0x100, RING_CONTROL, 1))
 tile.ring_in(ring_frame(RING_WRITE, 0, RING_CONTROL, 1))
 check("ring frames", tile.ring, [0x51008000, 0x010100FF, 0x01018000])
 check("ring frame fields", ring_frame(RING_RESPONSE, 0, RING_ID, 0x51), 0x51008000)
+
+# a frame with a gap or fewer than four bytes is dropped whole, and the next whole frame is taken
+tile = Tile()
+read_id = [(ring_frame(RING_READ, 0, RING_ID, 0) >> (8 * k)) & 0xFF for k in range(4)]
+tile.ring_bytes(read_id, gap=1)
+for count in (1, 2, 3):
+    tile.ring_bytes(read_id[:count])
+check("cut ring frames dropped", tile.ring, [])
+tile.ring_bytes(read_id)
+check("whole ring frame after cut ones", tile.ring, [0x51008000])
+
+# a frame with bytes in reset needs a ring reset running beside it and delivers nothing
+write_control = ring_frame(RING_WRITE, 0, RING_CONTROL, 1)
+stimulus = Stimulus()
+stimulus.apply(stim_word(STIM_RING_RESET, 1 << 40 | 4))
+stimulus.apply(stim_word(STIM_RING, 0x1 << 44 | write_control))
+check("frame across a reset release", (stimulus.tile.ring, stimulus.tile.ring_control), ([], 0))
+try:
+    stimulus.apply(stim_word(STIM_RING, 0x2 << 44 | write_control))
+    failures.append("frame across a release without a reset")
+    print("FAIL a frame with bytes in reset was accepted without a ring reset beside it")
+except ModelError:
+    pass
 
 
 # ============================================================================
