@@ -7,11 +7,13 @@ part in it. They worked concrete cases through it (area and pin counts
 against the floorplan, timing budgets across boundaries and corners, clock
 and power plans, and the design's own hazards) and reported only faults
 that they could show. Findings R1 to R12 come from the review of the first
-plan, S1 to S6 from the review of the plan as changed by those fixes, and T1 to
+plan, S1 to S6 from the review of the plan as changed by those fixes, T1 to
 T5 from the review of the balanced scan chains of Beaune-SPMV
 Specification, section 8, in which the lane chains run through top flops,
-and V1 and V2 from the review of revision B's floorplan, section 5.4.
-Every finding was accepted and fixed. The bench runs named below are those
+V1 and V2 from the review of revision B's floorplan, section 5.4, and W1
+to W9 from the review of the ring frame rule and the clear flag of
+Beaune-SPMV Interface, sections 3 and 8 to 10. Every finding was accepted
+and fixed except W7, whose reason is given. The bench runs named below are those
 of Beaune-SPMV Specification, section 11, and runs S1 and P1 to P5 are
 those of the run record.
 
@@ -173,6 +175,44 @@ The findings are listed below, each with the run or check that covers it.
 |      | of the 32 channel rows of revision A, so   |          |                                    | cells)                         |
 |      | revision A would no longer build as signed |          |                                    |                                |
 |      | off.                                       |          |                                    |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W1   | Register writes to one tile 5 ring cycles  | high     | Writes in flight are merged into   | ring_reset run (CONTROL writes |
+|      | apart meet in the crossing handshake,      |          | the next transfer, with the latest | back to back, the last value   |
+|      | which takes longer than 5 ring cycles a    |          | CONTROL and the OR of the          | checked at the chain)          |
+|      | transfer, and no outcome was given.        |          | STATUS_CLEAR bits. The write       |                                |
+|      |                                            |          | latency is given as 9 ring and 14  |                                |
+|      |                                            |          | core cycles.                       |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W2   | A ring reset can cut the frame being       | medium   | The loss is given as the frames    | ring_node_test (reset while    |
+|      | forwarded and the next frame being         |          | being received, held or forwarded, | forwarding, one frame)         |
+|      | received, so two frames are lost, not one. |          | up to two.                         |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W3   | After power-on the head's CONTROL write    | medium   | The bring-up sequence sends a      | no run (bring-up sequence)     |
+|      | can reach the core after its first DOT's   |          | head's first DOT only once the     |                                |
+|      | local total, which then waits for a        |          | write has reached the core.        |                                |
+|      | partial that never comes.                  |          |                                    |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W4   | Cycle 0 of the port latency table could be | medium   | Cycle 0 is the first element named | idle run (every latency of     |
+|      | read as the first element in time or in    |          | in the row, the FENCE in the last  | section 2.6)                   |
+|      | the row's text.                            |          | three rows.                        |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W5   | A clock stopped inside a ring frame, with  | low      | A clock is stopped only while      | no run                         |
+|      | its neighbour running, joins the frame's   |          | nothing arrives at its domain's    |                                |
+|      | head to the next frame.                    |          | inputs.                            |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W6   | A STATUS_CLEAR in flight at a core reset   | low      | It is never applied after a core   | no run                         |
+|      | could be read as applied after the reset.  |          | reset.                             |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W7   | The ring cycle in which a ring reset       | low      | None. The pin is asynchronous, so  | ring_reset run (bytes placed   |
+|      | starts and ends is given only as two or    |          | the count depends on its phase, as | against the release)           |
+|      | three edges after the pin.                 |          | for the core reset.                |                                |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W8   | A frame with a gap is not always dropped   | low      | The programming rule's failure     | no run (the ring run follows   |
+|      | whole, since its bytes after the gap can   |          | text says so.                      | its gap frame with an idle     |
+|      | join the next frame.                       |          |                                    | cycle)                         |
++------+--------------------------------------------+----------+------------------------------------+--------------------------------+
+| W9   | STATUS bits 7:5 and how long a STATUS read | low      | Both are in the register table and | no run                         |
+|      | shows cleared bits were not given.         |          | its text.                          |                                |
 +------+--------------------------------------------+----------+------------------------------------+--------------------------------+
 
 All 11 bench runs pass on the frozen RTL with the lane queue depth of 32,

@@ -122,7 +122,10 @@ at its own east edge (specification, section 5.4).
 ===================
 
 The block has two clocks, asynchronous to each other, and two modes. They
-are given below (specification, section 4.1).
+are given below (specification, section 4.1). The ring clock is
+asynchronous to the core clock, with a period of at most 16 core clock
+periods, so that after a reset CONTROL reaches the core before a chain
+head's first DOT reaches its chain adder.
 
 ============  ============  ========  =====  ==============================================
 Clock         Pin           func      shift  Domain
@@ -150,12 +153,20 @@ given below.
 3. Release both in either order, and release the router so that it is out
    of reset by cycle 4 of the tile (section 5).
 4. Write CONTROL over the ring where it differs from its reset value 0x00,
-   which is ``chain_head`` = 1 in the head tile of each chain.
+   which is ``chain_head`` = 1 in the head tile of each chain, and send the
+   head's first DOT only once the write has reached the core (Beaune-SPMV
+   Interface, section 8.2).
 5. Load the matrix and vectors as Beaune-SPMV Interface, section 10,
    requires. The memories are not cleared by a reset.
 
-``scan_en`` changes only while the clocks are stopped. The effect of each
-reset alone is listed in Beaune-SPMV Interface, section 9.
+Either clock can be stopped between edges and restarted, alone or with the
+other, while nothing arrives at its domain's input ports, and its domain
+goes on where it stopped. After a reset, both run
+until CONTROL has been resent. ``scan_en`` changes only while the clocks
+are stopped. The effect of each reset alone is listed in Beaune-SPMV
+Interface, section 9. A ring reset of one tile loses only the frames that
+the tile is receiving or forwarding and those that arrive while it is in
+reset, and the tiles after it take every later frame whole.
 
 5 Router credits
 ================
@@ -191,11 +202,12 @@ router alone is not covered by Beaune-SPMV Interface.
 
 The register ring is an 8-bit daisy chain on ``ring_clk``, from
 ``ring_in`` on the north edge to ``ring_out`` on the south edge. A frame
-is four bytes marked by ``ring_in_valid``, with gaps allowed between bytes.
-A forwarded frame starts at ``ring_out`` two ring cycles after its last
-byte was at ``ring_in``, and its four bytes leave in consecutive cycles.
-The ring has no back-pressure, so frames must enter at least 4 ring cycles
-apart. The frames and registers are given in Beaune-SPMV Interface,
+is four bytes in consecutive ring cycles marked by ``ring_in_valid``, and an
+idle cycle ends a frame, so the bytes of a cut frame are dropped. A
+forwarded frame starts at ``ring_out`` two ring cycles after its last byte
+was at ``ring_in``, and its four bytes leave in consecutive cycles. The ring
+has no back-pressure, so frames must enter at least 5 ring cycles apart,
+which leaves at least one idle cycle between them. The frames and registers are given in Beaune-SPMV Interface,
 section 8.
 
 The reduction chain carries a valid, a 4-bit tag and a 32-bit partial from
@@ -208,9 +220,9 @@ cycles against a limit of 6, as the bench's chain run measured it in run R4
 The first tile of a chain has CONTROL.chain_head = 1 and forwards its local
 total alone. A partial that reaches a chain head is dropped and sets
 STATUS.chain_drop, so the head's ``chain_in_valid`` should be held low.
-``chain_head`` changes only while the chain is quiet. The outcomes of
-colliding chain traffic are in Beaune-SPMV Interface, section 5.2, and the
-rules on reusing a tag in section 10.
+``chain_head`` changes, by a write or by a ring reset, only while the chain
+is quiet. The outcomes of colliding chain traffic are in Beaune-SPMV
+Interface, section 5.2, and the rules on reusing a tag in section 10.
 
 7 Scan and the shift mode
 =========================

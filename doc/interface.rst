@@ -68,7 +68,8 @@ Beaune-SPMV Specification, section 10.
 
 Bits [31:0] of an element hold an FP32 value or a field word, and bits
 [47:32] hold a 16-bit tag whose top three bits (tag[15:13]) give the kind.
-Unused tag bits are ignored. The kinds and their fields are given below.
+Unused tag bits and unused data bits are ignored. The kinds and their
+fields are given below.
 
 =====  ====  ============================================  ====================================
 Kind   Code  Tag fields                                    Data
@@ -142,7 +143,8 @@ over every tile row R from 0 to 1023.
 
 When the clear flag is set, every read of q[R] by the command writes
 q[R] = +0 after it, so the last pass that reads q leaves it clear for the
-next product. CLEAR is needed where no earlier pass has cleared q, as
+next product. A command whose a and b are not q leaves q unchanged,
+whatever its clear flag. CLEAR is needed where no earlier pass has cleared q, as
 before the first product after a reset.
 There is no direct send of q. To send q, copy it into a bank with SCALE
 (s = 1.0) and send that bank, so the lanes are never held by fabric credits.
@@ -341,8 +343,11 @@ A ``chain_in`` beat that arrives while the core is in reset is dropped, and
 ----------
 
 The ring is an 8-bit daisy chain in the ``ring_clk`` domain. A frame is four
-bytes, each marked by ``ring_in_valid``, with gaps allowed between bytes.
-The ring reset clears the byte count. The frame bytes are given below.
+bytes in four consecutive ring cycles, each marked by ``ring_in_valid``, and
+at least one idle cycle (``ring_in_valid`` low) separates two frames. An
+idle cycle ends a frame in progress, so the bytes of a cut frame are
+dropped and the next valid byte starts a new frame. The ring reset also
+clears the byte count. The frame bytes are given below.
 
 ====  ====================================
 Byte  Contents
@@ -369,8 +374,9 @@ op  Name             Action
 A response carries hop 0, op 2, the address, and the register's value after
 the access. Forwarded frames leave on ``ring_out`` as four consecutive valid
 bytes, starting a fixed number of ring cycles after the last byte entered
-(section 8.3). The ring has no back-pressure, so frames must enter at least
-4 ring cycles apart.
+(section 8.3), so a tile's output keeps the frame rule of its input. The
+ring has no back-pressure, so frames must enter at least 5 ring cycles
+apart.
 
 8.2 Registers
 -------------
@@ -382,16 +388,24 @@ writes.
 Address  Name          Access  Reset  Meaning
 =======  ============  ======  =====  ===========================================
 0x00     ID            ro      0x51   identification
-0x01     CONTROL       rw      0x00   bit 0 chain_head (used by the core)
-0x02     STATUS        ro      0x00   core STATUS[4:0], synchronized bit by bit
+0x01     CONTROL       rw      0x00   bit 0 chain_head (used by the core),
+                                      bits 7:1 read 0
+0x02     STATUS        ro      0x00   core STATUS[4:0], synchronized bit by bit,
+                                      bits 7:5 read 0
 0x03     STATUS_CLEAR  wo      0x00   a 1 clears that STATUS bit in the core,
                                       reads return 0
 =======  ============  ======  =====  ===========================================
 
 A write to CONTROL reaches the core's copy through a request and
-acknowledge handshake. STATUS is seen through a two-flop synchronizer for
-each bit, so it lags the core by up to three ring cycles, and a read right
-after a STATUS_CLEAR write can still show the old bits.
+acknowledge handshake, one transfer at a time. Writes that arrive while a
+transfer is in flight are merged into the next one, which carries the
+latest CONTROL value and the OR of the STATUS_CLEAR bits. A write to
+CONTROL or STATUS_CLEAR reaches the core within 9 ring cycles and 14 core
+cycles of its last byte at ``ring_in``, counting the synchronizer stages
+and one core cycle on each crossing wire. STATUS is seen through a two-flop
+synchronizer for each bit, so it lags the core by up to three ring cycles,
+and a read after a STATUS_CLEAR write can show the old bits until the
+clear has reached the core and three ring cycles more.
 
 8.3 Ring latency
 ----------------
@@ -423,17 +437,29 @@ core copy of CONTROL                         0, then the ring's value once resen
 nonzero banks, column tables, sum and        kept, but a word being written at the    kept
 vector banks                                 reset is undefined
 ring registers                               kept                                     reset values
-ring frames                                  forwarded as usual                       a frame in progress is lost
+ring frames                                  forwarded as usual                       frames being received or
+                                                                                         forwarded are lost
 element and chain ports                      inputs dropped, outputs not valid        unaffected
 ring ports                                   unaffected                               inputs ignored, output not valid
 ===========================================  =======================================  ===================================
 
 After either domain's reset, once both domains are out of reset, the ring
-node sends CONTROL to the core again, so the core's copy equals the ring
-register. A core reset shorter than one ring cycle is not missed, because a
+node sends CONTROL to the core again, within 8 ring cycles and 6 core
+cycles, so the core's copy equals the ring register. A ring reset alone in a chain head makes it an ordinary tile once
+CONTROL is resent, so a local total that arrives after that waits for an
+upstream partial. A core reset shorter than one ring cycle is not missed, because a
 core flag set by the reset stays set until the ring side has acknowledged
 it. A STATUS_CLEAR write that is in flight at either reset is applied once
-or not at all, and it is not sent again.
+or not at all, and it is not sent again. It is never applied after a core
+reset.
+
+A ring reset of one tile loses the frames that the tile is receiving,
+holding or forwarding when its domain enters reset (up to two at the
+minimum spacing), and every frame that arrives while the domain is in
+reset. A frame cut on ``ring_out`` is followed by
+idle cycles, so the next tile drops its bytes, and a tile whose reset ends
+inside a frame drops that frame's tail. Every later frame is taken whole by
+every tile.
 
 10 Programming rules
 ====================
@@ -471,8 +497,9 @@ The router is out of reset within 4 cycles after    The first credits are lost, 
 the tile, holds at most 15 tile elements, and       counts stay apart for good.
 returns its first element-out credit only after
 the tile's first element-in credit after a reset.
-CONTROL.chain_head changes only while the chain     A partial in flight is forwarded under either
-is quiet.                                           setting.
+CONTROL.chain_head changes, by a write or by a      A partial in flight is handled under either
+ring reset, only while the chain is quiet.          setting, and a head's local total can wait for
+                                                    an upstream partial that never comes.
 Each lane holds at most 512 nonzeros, and every     Nonzeros are dropped (overflow) or a column wraps
 column's start plus length stays within 512.        into another column's nonzeros.
 Before a block is loaded, LOAD is sent, and every   The table and banks keep their contents over a
@@ -482,7 +509,11 @@ The first product after a reset is preceded by      The sum banks are not reset,
 CLEAR, and x, r and p are written before use.       stale values.
 After a core reset in mid-traffic, every memory     A word being written at the reset is undefined.
 word in use is written again.
-Ring frames enter at least 4 ring cycles apart.     The ring has no back-pressure, so a frame is lost.
+Ring frames enter as four bytes in consecutive      A frame with a gap between its bytes is lost,
+ring cycles, at least 5 ring cycles apart (start    and the bytes after the gap can join the next
+to start).                                          frame. Without an idle cycle between frames, a
+                                                    tile whose ring reset ended inside a frame
+                                                    takes later frames from the wrong byte.
 ==================================================  ===================================================
 
 11 FP32 arithmetic

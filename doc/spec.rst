@@ -95,7 +95,8 @@ elem_data     in   48     input 0.647 ns   element as on the router port
 elem_credit   out  1      output 0.647 ns  one pulse for each X leaving the staging queue
 vec_valid     in   1      input 0.647 ns   one beat of a vector pass
 vec_op        in   3      input 0.647 ns   0 CLEAR, 1 AXPY, 2 SCALE, 3 DOT, 4 READQ, 5 LOAD
-vec_flags     in   3      input 0.647 ns   [0] a is q, [1] b is q, [2] clear q after read
+vec_flags     in   3      input 0.647 ns   [0] a is q, [1] b is q, [2] clear q, set only
+                                           with [0] or [1]
 vec_last      in   1      input 0.647 ns   last beat of a DOT, merge and emit
 vec_row       in   8      input 0.647 ns   lane row
 vec_a         in   32     input 0.647 ns   operand a
@@ -220,8 +221,10 @@ loop and the DOT partials.
 A vector pass runs the four lanes in lock step over lane rows 0 to 255, one
 vector word a beat. The banks are single-port, so a pass that reads and
 writes one bank alternates read and write cycles and takes two cycles a
-word, and any other pass takes one. In the lane, a beat reads and clears
-its sum half in the cycle after it reaches the pins, enters the
+word, and any other pass takes one. In the lane, a beat reads its sum half
+in the cycle after it reaches the pins, and clears it there when
+``vec_flags[2]`` is set. The sequencer sets that flag only on the beats of
+a command with the clear flag whose a or b is q. The beat enters the
 multiply-add two cycles later, and returns ``res_valid`` at the pins 8
 cycles after the beat was there. AXPY is fma(s, a, b), SCALE fma(s, a,
 -0.0), READQ fma(1.0, q, -0.0) and a DOT beat fma(a, b, partial). A DOT
@@ -272,8 +275,9 @@ given in Beaune-SPMV Interface, section 11.
 
 In an idle tile each element below, with any command named ahead of it,
 reaches its first output after a fixed number of cycles. Cycle 0 is the
-cycle in which the element is at the ``elem_in`` pins, and the output is at
-its pins in the cycle given. The lane's share follows sections 2.1 and 2.3.
+cycle in which the first element named in the row is at the ``elem_in``
+pins (the FENCE in the last three rows), and the output is at its pins in
+the cycle given. The lane's share follows sections 2.1 and 2.3.
 
 ==============================================  =============  ======  ======================================
 Element                                         Output         Cycle   At the lane pins
@@ -284,8 +288,8 @@ VRD of q                                        ``elem_out``   20      READQ bea
                                                                        in 16
 X, then a FENCE of count 1 in the next cycle    ``elem_out``   22 + n  n is the longest of the column's
                                                                        lengths in the four lanes (1 or more)
-DOT of count 0 with its upstream partial held   ``chain_out``  296     beats in cycles 9 to 264,
-                                                                       ``dot_valid`` in 284
+DOT of count 0 with its upstream partial held,  ``chain_out``  296     beats in cycles 9 to 264,
+or in a chain head                                                     ``dot_valid`` in 284
 FENCE of count 0 in the cycle after a CLEAR     ``elem_out``   270     beats in cycles 7 to 262
 FENCE of count 0 in the cycle after a SCALE     ``elem_out``   276     beats in cycles 7 to 262,
 into another bank                                                      last ``res_valid`` in 270
@@ -361,7 +365,9 @@ Wrapper                Wraps                       Ports
 --------------------
 
 The block has two clocks and two modes, given below. The ring clock is
-asynchronous to the core clock.
+asynchronous to the core clock, with a period of at most 16 core clock
+periods, so that after a reset CONTROL reaches the core before a chain
+head's first DOT reaches its chain adder.
 
 ============  ==========  ==========  ==========  ====================
 SDC clock     Port        func        shift       Uncertainty
@@ -372,6 +378,11 @@ SDC clock     Port        func        shift       Uncertainty
 
 Timing is closed at SS (0.63 V, 100 C) and FF with 5% OCV derates, and
 10% on the SRAM macros, whose views are typical only.
+
+Either clock can be stopped between edges and restarted, alone or with the
+other, while nothing arrives at its domain's input ports, and its domain
+goes on where it stopped. After a reset, both run until CONTROL has been
+resent.
 
 4.2 Resets
 ----------
@@ -395,7 +406,9 @@ clears the credit counts, chain slots, status bits and the core's copy of
 CONTROL, and keeps the memory contents except for words being written at
 the reset. The ring domain keeps running and forwards frames. A reset of
 ``ring_rst_n`` alone returns the ring registers to their reset values and
-drops a frame in progress, while the core keeps working on its traffic. The
+drops the frames that the node is receiving or forwarding, while the core
+keeps working on its traffic. The next tile drops the cut frame, because an
+idle cycle ends a frame. The
 state-by-state list is in Beaune-SPMV Interface, section 9.
 
 4.3 Crossings
@@ -1018,11 +1031,16 @@ core_reset   reset while the router holds six elements, an X in the first
              router released a cycle early and late, a pulse between two ring
              edges with CONTROL resent
 ring_reset   ring reset beside core traffic, frames right after the reset, a
-             frame cut by the reset, ring and core resets after odd and even
-             numbers of CONTROL writes
+             frame cut by the reset, resets that end after 1, 2 and 3 bytes
+             of a frame, frames cut after 1, 2 and 3 bytes followed by whole
+             frames, ring and core resets after odd and even numbers of
+             CONTROL writes
 ring         every register read and written, unmapped addresses, forwarding
-             with hop decrement, response pass-through, broadcast, gaps
-             between bytes, status read and clear
+             with hop decrement, response pass-through, broadcast, a frame
+             with gaps between bytes dropped, status read and clear
+clear        AXPY, SCALE and DOT with the clear flag and no q operand, which
+             leave q unchanged, and passes that read q with and without the
+             clear flag
 ===========  ====================================================================
 
 In every run the testbench also checks the following at the ports.
@@ -1061,7 +1079,8 @@ Op  Name          Payload and action
 3   CHAIN         [35:32] tag, [31:0] data, ``chain_in`` for one cycle
 4   RING          [31:0] frame bytes 0 to 3 in [7:0] to [31:24], [39:32]
                   idle ring cycles between bytes, [42:40] bytes sent
-                  (0 means 4)
+                  (0 means 4), [45:44] bytes that arrive while the ring
+                  domain is still in reset
 5   IDLE          [31:0] cycles
 6   WAIT_CHAIN    [15:0] n chain results
 7   WAIT_RING     [15:0] n ring frames
@@ -1084,9 +1103,9 @@ Op  Name          Payload and action
 
 Operations 8 to 15 act on the testbench alone. The runs together take
 under 40 s in Verilator, and each is one entry of the testbench's plusargs
-(``+test=NAME``). All 11 runs pass on the RTL with a queue depth of 32.
+(``+test=NAME``). All 12 runs pass on the RTL with a queue depth of 32.
 The lane partition is tested in place, as ``u_lane0`` of the top's
-testbench, by the same 11 runs. The workload run comes first, because
+testbench, by the same 12 runs. The workload run comes first, because
 power and the bench figures are taken from it.
 
 Besides the testbench, a scan shift simulation runs through every chain and
@@ -1101,10 +1120,24 @@ is a local in-order dispatch, so no protocol model is built.
 12 RTL freeze
 =============
 
-The RTL is frozen at commit 07d5b70, the last commit that changed
+The RTL is frozen at commit 208c07d, the last commit that changed
 ``rtl/``, with the die outline of section 5.1 (206.928 x 264.6 um, lanes
-148.824 x 60.48 um). The last change before the freeze gated the ingress,
-because the idle power check read 16.09% against the limit of 15% (run I1).
-Both levels were then built to GDS from this RTL and judged by sign-off
-(runs R2 and R4). A later RTL change needs a reason from a report, a review
-or a failing test, and is listed in this section with it.
+148.824 x 60.48 um). The lane's RTL has not changed since commit 07d5b70,
+where it was first frozen, after the ingress was gated because the idle
+power check read 16.09% against the limit of 15% (run I1). A later RTL
+change needs a reason from a report, a review or a failing test, and is
+listed below with it.
+
+The changes after commit 07d5b70 are listed below. Both are in the top, so
+the lane's layout is unchanged.
+
+===========  ==============================================================
+Commit       Change and reason
+===========  ==============================================================
+208c07d      The sequencer sets ``vec_flags[2]`` only on beats whose a or b
+             is q, because AXPY, SCALE and DOT with the clear flag and no q
+             operand cleared q (bench run clear). The ring node ends a frame
+             at an idle cycle, because a ring reset inside a frame, or one
+             that cut a forwarded frame, left that tile or the next one
+             misframed (bench run ring_reset, unit bench ring_node_test).
+===========  ==============================================================

@@ -24,7 +24,13 @@ one synthesized netlist, and gave SIGNOFF PASS on the lane and on both revisions
 own checks passed on both revisions, and the pin comparison shows that only the east edge moved,
 by exactly the strip's width of 8.277 um.
 
-The RTL is frozen at commit 07d5b70 (`doc/spec.rst`, section 12). Revision B keeps revision A's
+Since the release, the top's RTL has changed at commit 208c07d (`doc/spec.rst`, section 12). A
+command with the clear flag and no q operand no longer clears q, and an idle ring cycle ends a
+ring frame, so that a ring reset of one tile loses only the frames in progress there. The lane is
+unchanged. The layouts and sign-off figures below are those of release 1.0, and both revisions of
+the top are rebuilt from the new RTL in run R8, which is not yet recorded.
+
+The RTL is frozen at commit 208c07d. Revision B keeps revision A's
 lanes, bank column, bumps and every north, south and west pin, and has a floorplan of its own for
 the narrower band (`doc/spec.rst`, section 5.4). `signoff/pending` holds no open item.
 
