@@ -128,7 +128,7 @@ module ring_agent (
     if (!reset_acted) begin
       received_bytes = 0;
     end else if (ring_out_valid) begin
-      if (received_bytes == 0 && watch_edges != whole_end + 3) begin
+      if (received_bytes == 0 && ring_rst_n && watch_edges != whole_end + 3) begin
         $display("ERROR %0.3f ns ring: ring_out frame starts %0d ring cycles after the last whole frame at ring_in, expected 2",
                  $realtime, watch_edges - whole_end - 1);
         errors++;

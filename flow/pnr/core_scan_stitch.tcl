@@ -224,17 +224,15 @@ proc strip_order {flops entry_y strip} {
 
 # The first stage of a bit_sync or reset_sync may sit inside a chain, but
 # scan_out must never show a value captured from an asynchronous input, so
-# such a flop is moved back from the end.
+# the last other flop is moved to the end.
 proc last_not_first_stage {order} {
-  set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [string match */first_stage* [[lindex $order $last] getName]]} {
-    set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-    incr last -1
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {![string match */first_stage* [$inst getName]]} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
   }
-  if {[string match */first_stage* [[lindex $order end] getName]]} {
-    error "core_scan_stitch: a chain ends on [[lindex $order end] getName]"
-  }
-  return $order
+  error "core_scan_stitch: a chain holds only synchronizer first stages"
 }
 
 # The first flop of a chain captures from a scan_in pin, so it is a port
