@@ -109,9 +109,42 @@ if {$misses} {
   puts "eco: $rerouted nets routed again"
 
   global_route -end_incremental -congestion_report_file $build/reports/6_eco.congestion.rpt
-  detailed_route \
-    -output_drc $build/reports/6_eco.drc.rpt \
-    -verbose 1
+
+  # The router can stop with DRT-1231 on a pin of an untouched net that it
+  # rips up near a new cell, since that pin has no access point from the
+  # earlier route. The pins are read from this stage's log, their nets lose
+  # their wires, and the route runs again.
+  set log $build/logs/6_eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    set log_start [expr {[file exists $log] ? [file size $log] : 0}]
+    if {![catch {detailed_route -output_drc $build/reports/6_eco.drc.rpt -verbose 1} message]} break
+    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file exists $log]} {
+      error $message
+    }
+    set channel [open $log]
+    seek $channel $log_start
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error "core_eco: DRT-1231 without a pin in $log"
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "core_eco: no instance for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: $pin had no access point, the nets of its instance are routed again"
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/6_eco.congestion.rpt
+  }
   check_antennas -report_file $build/reports/6_eco.antenna.rpt
   if {![design_is_routed]} {
     error "core_eco: the design has unrouted nets"
