@@ -173,9 +173,23 @@ $(CORE_PNR)/5_2_route.odb: $(CORE_PNR)/keys/route | $(CORE_PNR)/5_1_grt.odb
 	@grep 'DRT-0199\|Total wire length =\|^clock:\|^5_2_route:' $(CORE_PNR)/logs/5_2_route.log | tail -4
 
 # Last timing repair on extracted parasitics
+# A route that stops on a pin without access point (DRT-1231) is run again
+# from the routed database, with the nets of the named pins' cells cleared
+# as well, at most four times.
 $(CORE_PNR)/6_eco.odb: $(CORE_PNR)/keys/eco | $(CORE_PNR)/5_2_route.odb
-	$(call run_openroad,$(CORE_ENV),flow/pnr/core_eco.tcl,$(CORE_PNR)/logs/6_eco.log)
-	@grep '^eco:' $(CORE_PNR)/logs/6_eco.log
+	@rm -f $(CORE_PNR)/eco_access_pins.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "openroad core_eco.tcl > $(CORE_PNR)/logs/6_eco.log (attempt $$attempt)"; \
+	  if env $(CORE_ENV) SPMV_ECO_PINS=$(CORE_PNR)/eco_access_pins.txt $(OPENROAD) flow/pnr/core_eco.tcl \
+	      > $(CORE_PNR)/logs/6_eco.log 2>&1; then \
+	    grep '^eco:' $(CORE_PNR)/logs/6_eco.log; exit 0; \
+	  fi; \
+	  cp $(CORE_PNR)/logs/6_eco.log $(CORE_PNR)/logs/6_eco.attempt$$attempt.log; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(CORE_PNR)/logs/6_eco.log); \
+	  if [ -z "$$pins" ]; then tail -40 $(CORE_PNR)/logs/6_eco.log; exit 1; fi; \
+	  echo "$$pins" | tee -a $(CORE_PNR)/eco_access_pins.txt; \
+	done; \
+	echo "core_eco: the route still stops on a pin without access point"; exit 1
 
 # Fill, final database and extraction
 $(CORE_PNR)/6_final.odb $(CORE_PNR)/6_final.def &: $(CORE_PNR)/keys/final | $(CORE_PNR)/6_eco.odb

@@ -22,6 +22,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Place, orientation and cell of every instance
+proc inst_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
 # Every pin of a net with the place and cell of its instance
 proc net_pins {block} {
   set pins {}
@@ -80,6 +89,7 @@ set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin ||
 if {$misses} {
   global_route -start_incremental
   set before [net_pins $block]
+  set places_before [inst_places $block]
 
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -108,43 +118,62 @@ if {$misses} {
   }
   puts "eco: $rerouted nets routed again"
 
-  global_route -end_incremental -congestion_report_file $build/reports/6_eco.congestion.rpt
-
-  # The router can stop with DRT-1231 on a pin of an untouched net that it
-  # rips up near a new cell, since that pin has no access point from the
-  # earlier route. The pins are read from this stage's log, their nets lose
-  # their wires, and the route runs again.
-  set log $build/logs/6_eco.log
-  for {set attempt 1} {1} {incr attempt} {
-    set log_start [expr {[file exists $log] ? [file size $log] : 0}]
-    if {![catch {detailed_route -output_drc $build/reports/6_eco.drc.rpt -verbose 1} message]} break
-    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file exists $log]} {
-      error $message
+  # A pin beside a new or moved cell can lose its access point while its
+  # net keeps the earlier wire, and the router then stops with DRT-1231
+  # when it rips that net up. The nets of every cell within a site row of
+  # a changed one, and of the cells named by an earlier attempt of this
+  # stage (SPMV_ECO_PINS), therefore lose their wires too.
+  set reach [expr {round(0.27 * [$block getDefUnits])}]
+  set changed {}
+  dict for {name place} [inst_places $block] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      set box [[$block findInst $name] getBBox]
+      lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
-    set channel [open $log]
-    seek $channel $log_start
-    set text [read $channel]
-    close $channel
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error "core_eco: DRT-1231 without a pin in $log"
+  }
+  set beside {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach area $changed {
+      lassign $area ax0 ay0 ax1 ay1
+      if {$x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0} {
+        lappend beside $inst
+        break
+      }
     }
-    global_route -start_incremental
-    foreach {line pin} $pins {
+  }
+  if {[info exists ::env(SPMV_ECO_PINS)] && [file exists $::env(SPMV_ECO_PINS)]} {
+    set channel [open $::env(SPMV_ECO_PINS)]
+    foreach pin [split [string trim [read $channel]] "\n"] {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} {
         error "core_eco: no instance for pin $pin"
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "eco: $pin had no access point, the nets of its instance are routed again"
+      lappend beside $inst
     }
-    global_route -end_incremental -congestion_report_file $build/reports/6_eco.congestion.rpt
+    close $channel
   }
+  set cleared 0
+  foreach inst $beside {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: $cleared nets of [llength $beside] cells beside the changes routed again"
+
+  global_route -end_incremental -congestion_report_file $build/reports/6_eco.congestion.rpt
+  detailed_route \
+    -output_drc $build/reports/6_eco.drc.rpt \
+    -verbose 1
   check_antennas -report_file $build/reports/6_eco.antenna.rpt
   if {![design_is_routed]} {
     error "core_eco: the design has unrouted nets"
