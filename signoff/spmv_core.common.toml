@@ -105,3 +105,7 @@ hold   = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops and the chains are stitched after synthesis, through top flops into each lane's scan_in"
+
+[[retimed]]
+registers = ["u_chain_adder.u_add.sum_special_value"]
+reason    = "synthesis merges bits 23 to 30 of the chain adder's special-value register, which always hold one value, into bit 29"
