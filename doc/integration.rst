@@ -19,8 +19,8 @@ timing and physical design in Beaune-SPMV Specification.
 ===========
 
 The two revisions are compared below, with design values from the
-specification, section 5, die areas from sign-off, and the sign-off status of release
-1.0 (run R7).
+specification, section 5, die areas from sign-off, and the sign-off status of run
+R8.
 
 ================  ===========================  ================================
 Item              Revision A                   Revision B
@@ -28,10 +28,10 @@ Item              Revision A                   Revision B
 die (um)          206.928 x 264.6              198.651 x 264.6
 die area (um2)    54,753.1                     52,563.1
 lanes             4 of 148.824 x 60.48 um      the same, at the same places
-netlist           RTL of commit 07d5b70        the same synthesized netlist
+netlist           RTL of commit 208c07d        the same synthesized netlist
 bumps             32, 16 a net                 the same 32
 hand-off folder   ``build/handoff/spmv_core``  ``build/handoff/spmv_core_revb``
-sign-off          passed (run R7)              passed (run R7)
+sign-off          passed (run R8)              passed (run R8)
 ================  ===========================  ================================
 
 Revision B takes a strip of 8.277 um, 0.04 of revision A's width, off the
@@ -93,7 +93,7 @@ the ``elem_out`` group south of it. In revision B every north, south and
 west pin keeps revision A's layer, shape and coordinates, and every east
 pin its layer, shape, order and y, with x smaller by 8.277 um. ``make
 check-pins`` compares both revisions' DEF and abstract LEF against this
-rule. On the layouts of runs RB3 and R7 it passed with 241 pins and no
+rule. On the layouts of runs RB3, R7 and R8 it passed with 241 pins and no
 difference.
 
 The west pins stand in seven groups, level with the lane scan pins or in
@@ -287,9 +287,9 @@ given below.
 =====  =====  =============  =============  ========================================
 Level  Share  A: VDD, VSS    B: VDD, VSS    Runs
 =====  =====  =============  =============  ========================================
-lane   1.0%   0.55%, 0.54%   the same lane  R7
-top    2.0%   0.67%, 0.81%   0.63%, 0.85%   R7
-sum    3%     1.22%, 1.35%   1.18%, 1.39%   R7, ``make check-ir-sum``
+lane   1.0%   0.55%, 0.54%   the same lane  R7, R8
+top    2.0%   0.64%, 0.81%   0.69%, 0.91%   R8
+sum    3%     1.19%, 1.35%   1.24%, 1.45%   R8, ``make check-ir-sum``
 =====  =====  =============  =============  ========================================
 
 The power figures of revision A are given below, over the workload run of
@@ -298,12 +298,12 @@ the testbench (specification, section 11).
 ========================  ======================  ===============================
 Figure                    Value                   Run
 ========================  ======================  ===============================
-tile power, estimate      137.85 mW               R7, sign-off
-lane power, estimate      29.15 mW each           R7, equal to R2
+tile power, estimate      137.80 mW               R8, sign-off
+lane power, estimate      29.15 mW each           R8, equal to R2
 SRAM macros, estimate     96.1 of 137.8 mW        R5, specification, section 6.3
 supply, estimate          197 mA a net at 0.7 V   specification, section 6.2
-idle standard-cell power  4.87 mW, 11.90% of the  R7, ``make check-idle-power``
-                          workload's 40.97 mW
+idle standard-cell power  4.85 mW, 11.87% of the  R8, ``make check-idle-power``
+                          workload's 40.91 mW
                           (limit 15%)
 ========================  ======================  ===============================
 
@@ -312,8 +312,8 @@ counts each macro's own view at the workload's activity and adds the
 specification's stated power for that macro (specification, sections 3
 and 6.3). Every power and IR figure therefore rests on the typical-only
 views and the stated powers, and is an estimate. Revision B draws
-137.82 mW in sign-off's analysis (run R7), and its idle power is 11.86%
-of the workload's standard-cell power (4.85 mW of 40.88 mW, run R7,
+137.82 mW in sign-off's analysis (run R8), and its idle power is 11.95%
+of the workload's standard-cell power (4.89 mW of 40.92 mW, run R8,
 ``make check-idle-power REVISION=b``).
 
 9 Timing views
@@ -409,8 +409,7 @@ mode every port, ``scan_en`` included, has 40% of the 10 ns period. The
 table gives each port with these budgets and the worst flat slack through
 it over the four lanes, setup at SS and hold at FF in the func mode.
 Both revisions' slacks are from ``make check-flat-timing`` on the
-layouts of run R7 (``REVISION=b`` for revision B), and revision A's equal
-those of run R6.
+layouts of run R8 (``REVISION=b`` for revision B).
 
 ===============  ===  =====  ======  =====  =======  =======  =======  =======
 Port             Dir  Width  Func    Shift  A setup  A hold   B setup  B hold
@@ -418,27 +417,27 @@ Port             Dir  Width  Func    Shift  A setup  A hold   B setup  B hold
                              (ns)    (ns)   (ns)     (ns)     (ns)     (ns)
 ===============  ===  =====  ======  =====  =======  =======  =======  =======
 ``clk``          in   1      clock   clock  n/a      n/a      n/a      n/a
-``rst_n``        in   1      0.647   4.0    +0.417   +0.069   +0.393   +0.126
-``wake``         in   1      0.647   4.0    +0.647   +0.150   +0.637   +0.151
-``elem_valid``   in   1      0.647   4.0    +0.602   +0.052   +0.621   +0.057
-``elem_data``    in   48     0.647   4.0    +0.668   +0.039   +0.659   +0.041
-``elem_credit``  out  1      0.647   4.0    +0.731   +0.030   +0.804   +0.023
-``vec_valid``    in   1      0.647   4.0    +0.596   +0.068   +0.574   +0.075
-``vec_op``       in   3      0.647   4.0    +0.639   +0.076   +0.633   +0.078
-``vec_flags``    in   3      0.647   4.0    +0.650   +0.079   +0.681   +0.082
-``vec_last``     in   1      0.647   4.0    +0.629   +0.080   +0.651   +0.087
-``vec_row``      in   8      0.647   4.0    +0.657   +0.077   +0.687   +0.079
-``vec_a``        in   32     0.647   4.0    +0.652   +0.045   +0.677   +0.047
-``vec_b``        in   32     0.647   4.0    +0.666   +0.043   +0.650   +0.045
-``vec_scalar``   in   32     0.647   4.0    +0.638   +0.041   +0.668   +0.042
-``res_valid``    out  1      0.647   4.0    +0.655   +0.044   +0.652   +0.059
-``res_data``     out  32     0.647   4.0    +0.842   +0.011   +0.862   +0.026
-``dot_valid``    out  1      0.647   4.0    +0.344   +0.053   +0.352   +0.050
-``dot_data``     out  32     0.647   4.0    +0.851   +0.019   +0.839   +0.030
-``busy``         out  1      0.647   4.0    +0.725   +0.035   +0.776   +0.046
+``rst_n``        in   1      0.647   4.0    +0.467   +0.071   +0.377   +0.082
+``wake``         in   1      0.647   4.0    +0.639   +0.149   +0.656   +0.135
+``elem_valid``   in   1      0.647   4.0    +0.607   +0.050   +0.574   +0.036
+``elem_data``    in   48     0.647   4.0    +0.679   +0.036   +0.665   +0.020
+``elem_credit``  out  1      0.647   4.0    +0.725   +0.039   +0.765   +0.057
+``vec_valid``    in   1      0.647   4.0    +0.594   +0.065   +0.589   +0.050
+``vec_op``       in   3      0.647   4.0    +0.594   +0.075   +0.640   +0.059
+``vec_flags``    in   3      0.647   4.0    +0.624   +0.075   +0.613   +0.061
+``vec_last``     in   1      0.647   4.0    +0.629   +0.078   +0.675   +0.063
+``vec_row``      in   8      0.647   4.0    +0.643   +0.078   +0.611   +0.060
+``vec_a``        in   32     0.647   4.0    +0.658   +0.047   +0.685   +0.018
+``vec_b``        in   32     0.647   4.0    +0.648   +0.044   +0.721   +0.027
+``vec_scalar``   in   32     0.647   4.0    +0.659   +0.039   +0.663   +0.015
+``res_valid``    out  1      0.647   4.0    +0.624   +0.041   +0.606   +0.029
+``res_data``     out  32     0.647   4.0    +0.856   +0.021   +0.830   +0.023
+``dot_valid``    out  1      0.647   4.0    +0.283   +0.054   +0.359   +0.057
+``dot_data``     out  32     0.647   4.0    +0.868   +0.020   +0.857   +0.022
+``busy``         out  1      0.647   4.0    +0.754   +0.046   +0.774   +0.046
 ``scan_en``      in   1      case 0  4.0    n/a      n/a      n/a      n/a
-``scan_in``      in   4      0.647   4.0    +0.578   +0.116   +0.547   +0.113
-``scan_out``     out  4      0.647   4.0    +0.334   +0.054   +0.363   +0.057
+``scan_in``      in   4      0.647   4.0    +0.582   +0.127   +0.543   +0.082
+``scan_out``     out  4      0.647   4.0    +0.344   +0.053   +0.375   +0.051
 ===============  ===  =====  ======  =====  =======  =======  =======  =======
 
 A slack is that of the whole path with both levels linked, from the top's
@@ -448,24 +447,26 @@ gate. The worst path through ``dot_valid`` ends at the enable of the adder
 tree's clock gate, and the worst through ``scan_out`` at the top's
 ``scan_out[15]`` pin against that pin's 40% budget. ``clk`` and
 ``scan_en`` are not timed as boundary groups. Every boundary slack is
-positive in both revisions. The smallest are the hold of ``res_data``
-(+0.011 ns) in revision A and of ``elem_credit`` (+0.023 ns) in revision
+positive in both revisions. The smallest are the hold of ``dot_data``
+(+0.020 ns) in revision A and of ``vec_scalar`` (+0.015 ns) in revision
 B. Over the whole flat netlist in the func mode revision A holds by 5.2 ps
-and revision B by 5.0 ps at FF, and both meet setup by 13.3 ps at SS (run
-R7).
+and revision B by 4.3 ps at FF, and both meet setup by 13.3 ps at SS (run
+R8).
 
 10 What is not signed off
 =========================
 
 Release 1.0 is commit 2dce302, and its ``make signoff`` from a clean
-checkout (run R7) gave the status below.
+checkout (run R7) signed off every level. The RTL of commit 208c07d was
+then built and signed off in the working checkout (run R8), with the
+status below.
 
 ========  =====  ==================================================  ====
 Revision  Level  Status                                              Run
 ========  =====  ==================================================  ====
-A and B   lane   SIGNOFF PASS, one lane for both revisions           R7
-A         top    SIGNOFF PASS, own checks passed                     R7
-B         top    SIGNOFF PASS, own checks and pins passed            R7
+A and B   lane   SIGNOFF PASS, one lane for both revisions           R8
+A         top    SIGNOFF PASS, own checks passed                     R8
+B         top    SIGNOFF PASS, own checks and pins passed            R8
 ========  =====  ==================================================  ====
 
 The items below are outside what sign-off and the project's checks
@@ -478,14 +479,15 @@ cover, or rest on estimates.
 - The SRAM macros have no layout. The GDS holds them as empty outlines, so
   DRC and LVS do not cover their inside.
 - The DRC deck judged 114 of revision A's 567 windows, 108 of revision B's
-  540 and 36 of the lane's 105, as sign-off draws them (run R7). Sign-off's
+  540 and 36 of the lane's 105, as sign-off draws them (run R8). Sign-off's
   antenna check is not applicable at either level, since the kit has no
   antenna rules.
 - The top's equivalence was compared with ``scan_en`` and
   ``u_lane*/scan_in*`` held at 0. Its comparison with the RTL is not a full
-  proof, since 9 of 18,056 compare points rest on 20,000 random cycles.
+  proof, since 29 of 18,050 compare points in revision A and 9 of 17,923
+  in revision B rest on 20,000 random cycles (run R8).
   Shift through every chain is checked separately by ``make
-  check-scan-core`` (run R7).
+  check-scan-core`` (run R8).
 - The lane's views are abstracts, and flat timing across the lane
   boundary is run only by the project (section 9.4).
 - Sign-off ran without its ``--release`` bars, since the configurations

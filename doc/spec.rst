@@ -1141,3 +1141,6 @@ Commit       Change and reason
              that cut a forwarded frame, left that tile or the next one
              misframed (bench run ring_reset, unit bench ring_node_test).
 ===========  ==============================================================
+
+Both revisions of the top were built again from this RTL, on the same
+lane, and signed off in run R8.

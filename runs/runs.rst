@@ -42,11 +42,21 @@ R7     spmv_core    release, clean    +0.041       0         +0.007  0         0
                     checkout
 R7     spmv_core B  release, clean    +0.037       0         +0.005  0         0    37,459  die 198.7 x 264.6
                     checkout
+R8     spmv_lane    sign-off, RTL     +0.013       0         +0.005  0         0    19,842  core 148.8 x 60.5
+                    208c07d
+R8     spmv_core    sign-off, RTL     +0.052       0         +0.005  0         0    37,236  die 206.9 x 264.6
+                    208c07d
+R8     spmv_core B  sign-off, RTL     +0.028       0         +0.004  0         0    37,817  die 198.7 x 264.6
+                    208c07d
 =====  ===========  ================  ===========  ========  ======  ========  ===  ======  ===================
 
 Run R7 is release 1.0, ``make signoff`` from a clean checkout of commit
 2dce302, which built the lane and both revisions and gave SIGNOFF PASS at
-every level, with every own check and the pin comparison passing.
+every level, with every own check and the pin comparison passing. Run R8
+built both revisions of the top again from the RTL of commit 208c07d,
+whose clear flag and ring framing changed, in the working checkout, and
+gave SIGNOFF PASS at every level after three starts and a sign-off
+configuration entry for a register that synthesis merges.
 Runs RB1 to RB3 build revision B of the top (``spmv_core B``) from
 revision A's synthesized netlist on the outline that the router's strip
 leaves. Run RB1 kept revision A's floorplan and its detailed route was
@@ -67,10 +77,10 @@ r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
 r4_core_signoff.rst, b1_mutant_survivors.rst, r5_clean_signoff.rst,
 g1_top_grid.rst, r6_clean_signoff.rst (R6 and the top's sign-off run
 again, R6b), rb1_revb_trial.rst, rb3_revb_floorplan.rst (RB2 and
-RB3) and r7_release.rst. The README's picture ``routed_core.png`` and the lane's
-``routed_lane.png`` are drawn from the final databases of run R6 by ``make
-core-picture`` and ``make lane-picture``, and revision B's
-``routed_core_revb.png`` from run R7's. Runs R5, R6 and R7 are ``make
+RB3), r7_release.rst and r8_new_rtl.rst. The README's picture ``routed_core.png`` and the lane's
+``routed_lane.png`` are drawn from the final databases of runs R8 and R6 by
+``make core-picture`` and ``make lane-picture``, and revision B's
+``routed_core_revb.png`` from run R8's. Runs R5, R6 and R7 are ``make
 signoff`` from a clean checkout. Run R5 reproduced runs R2 and R4, and run
 R6 built the top with the grid of run G1 and the balanced scan chains. Sign-off
 figures of each recorded run are appended to signoff.csv by ``signoff run

@@ -9,37 +9,36 @@ a reduction chain from north to south, and configuration arrives over an 8-bit r
 its own clock. The block is delivered in two revisions of one netlist: revision A as built, and
 revision B, whose outline leaves a strip of 4% of the width on the east edge to a wider router.
 
-![Routed top level of run R6, cells coloured by unit](runs/routed_core.png)
+![Routed top level of run R8, cells coloured by unit](runs/routed_core.png)
 
 The picture shows the routed top level of revision A with each standard cell coloured by its unit
-(`make core-picture`, run R6, whose layout run R7 reproduced). Revision B's is
-`runs/routed_core_revb.png` (run R7, `make core-picture REVISION=b`) and the lane partition's
+(`make core-picture`, run R8). Revision B's is
+`runs/routed_core_revb.png` (run R8, `make core-picture REVISION=b`) and the lane partition's
 `runs/routed_lane.png` (`make lane-picture`).
 
 ## Status
 
-**Release 1.0 is commit 2dce302, signed off at both levels in both revisions.** One `make
-signoff` from a clean checkout of it (run R7) built the lane and both revisions of the top from
-one synthesized netlist, and gave SIGNOFF PASS on the lane and on both revisions. The project's
-own checks passed on both revisions, and the pin comparison shows that only the east edge moved,
-by exactly the strip's width of 8.277 um.
+**The RTL of commit 208c07d is signed off at both levels in both revisions.** Run R8 rebuilt
+both revisions of the top from one new synthesized netlist on the unchanged lane and gave SIGNOFF
+PASS on the lane and on both revisions. The project's own checks passed on both revisions, and
+the pin comparison shows that only the east edge moved, by exactly the strip's width of 8.277
+um. Run R8 ran in the working checkout, in several starts (`runs/r8_new_rtl.rst`), so it is not
+yet a release run from a clean checkout. Release 1.0 (commit 2dce302, run R7) is the last such
+run, on the RTL before this change.
 
-Since the release, the top's RTL has changed at commit 208c07d (`doc/spec.rst`, section 12). A
+Since release 1.0 the top's RTL has changed at commit 208c07d (`doc/spec.rst`, section 12). A
 command with the clear flag and no q operand no longer clears q, and an idle ring cycle ends a
 ring frame, so that a ring reset of one tile loses only the frames in progress there. The lane is
-unchanged. The layouts and sign-off figures below are those of release 1.0, and both revisions of
-the top are rebuilt from the new RTL in run R8, which is not yet recorded.
-
-The RTL is frozen at commit 208c07d. Revision B keeps revision A's
-lanes, bank column, bumps and every north, south and west pin, and has a floorplan of its own for
-the narrower band (`doc/spec.rst`, section 5.4). `signoff/pending` holds no open item.
+unchanged. Revision B keeps revision A's lanes, bank column, bumps and every north, south and
+west pin, and has a floorplan of its own for the narrower band (`doc/spec.rst`, section 5.4).
+`signoff/pending` holds no open item.
 
 ## Targets and results
 
 The table gives each target of the specification with the measured figure of each revision. All
-figures are from run R7, `make signoff` on a clean checkout of commit 2dce302: sign-off figures
-from `signoff run --record` on each level (`runs/signoff.csv`), and the project's own checks on
-the sign-off layouts and parasitics. The lane is the same in both revisions. Figures that rest
+figures are from run R8, on the RTL of commit 208c07d: sign-off figures from `signoff run
+--record` on each level (`runs/signoff.csv`), and the project's own checks on the sign-off
+layouts and parasitics. The lane is the same in both revisions. Figures that rest
 on the typical-only SRAM views, power and IR drop among them, are estimates.
 
 | Target | Specification | Revision A | Revision B |
@@ -47,25 +46,25 @@ on the typical-only SRAM views, power and IR drop among them, are estimates.
 | Sustained SpMV throughput | at least 3.2 nonzeros a cycle | 3.59 (7,200 in 2,008 cycles) | the same netlist |
 | Accumulate loop | at most 7 cycles | 6 | 6 |
 | Chain hop | at most 6 cycles | 5 | 5 |
-| Core clock at SS 0.63 V 100 C, setup | 1.176 ns, 35 ps uncertainty | lane +0.013 ns, top +0.041 ns, flat +0.013 ns | top +0.037 ns, flat +0.013 ns |
-| Hold at SS and FF | 8 ps uncertainty | lane +0.005 ns, top +0.007 ns, flat +0.005 ns (FF) | top +0.005 ns, flat +0.005 ns (FF) |
+| Core clock at SS 0.63 V 100 C, setup | 1.176 ns, 35 ps uncertainty | lane +0.013 ns, top +0.052 ns, flat +0.013 ns | top +0.028 ns, flat +0.013 ns |
+| Hold at SS and FF | 8 ps uncertainty | lane +0.005 ns, top +0.005 ns, flat +0.005 ns (FF) | top +0.004 ns, flat +0.004 ns (FF) |
 | Slew, capacitance, fanout | sign-off electrical check | passed | passed |
-| Port-register skew | sign-off clocks check | passed (core clock 31.1 ps, ring clock 37.7 ps at SS) | passed (core clock 37.5 ps, ring clock 43.9 ps at SS) |
-| SLVT share | at most 35% of cells | lane 26.6%, top 22.9%, all levels 25.4% | top 23.0%, all levels 25.4% |
+| Port-register skew | sign-off clocks check | passed (core clock 24.1 ps, ring clock 3.2 ps at SS) | passed (core clock 53.2 ps, ring clock 7.0 ps at SS) |
+| SLVT share | at most 35% of cells | lane 26.6%, top 24.4%, all levels 25.9% | top 24.2%, all levels 25.8% |
 | Lane utilization | 54% | 53.4% placed, 54.6% routed | the same lane |
 | Top-level region utilization | 48% (A), about 55% (B) | 47.5% placed (48.2% with taps) | 53.8% placed (54.5% with taps) |
 | Channels between partitions | at most 10 um | 7.2 um between lanes, 6.5 um to the banks | the same |
 | Outline | about 1.3 times as tall as wide, B 0.96 of A's width | 206.928 x 264.6 um, 1.28 | 198.651 x 264.6 um, 1.33 (52,563.1 um2, goal 52,678) |
 | Pins | B: only the east edge moves | 241 pins | north, south and west unchanged, east moved 8.277 um |
-| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | lane 0.55%, top 0.67% VDD and 0.81% VSS, sum 1.22% and 1.35% | top 0.63% VDD and 0.85% VSS, sum 1.18% and 1.39% |
-| Idle power | at most 15% of the workload's | 11.90% (4.87 mW idle, 40.97 mW workload) | 11.86% (4.85 mW idle, 40.88 mW workload) |
+| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | lane 0.55%, top 0.64% VDD and 0.81% VSS, sum 1.19% and 1.35% | top 0.69% VDD and 0.91% VSS, sum 1.24% and 1.45% |
+| Idle power | at most 15% of the workload's | 11.87% (4.85 mW idle, 40.91 mW workload) | 11.95% (4.89 mW idle, 40.92 mW workload) |
 | Scan | 21 chains, at most 830 flops (`doc/spec.rst`, section 8) | 21 chains shift through, lane chains 830 flops, top core chains 823 to 826, ring chain 111 | 21 chains shift through, the same lengths |
 | DRC and LVS | no error beyond a stock block's | passed | passed |
 | Lane cells | about 20,000 | 20,045 at queue depth 32 (run S2) | the same lane |
-| Top cells | 17,000 planned, corrected to 35,000 | 35,430 after synthesis, 37,440 routed | the same netlist, 37,459 routed |
+| Top cells | 17,000 planned, corrected to 35,000 | 35,500 after synthesis, 37,236 routed | the same netlist, 37,817 routed |
 
-Revision B's utilization and channel figures are from its placement report in run R7, and the lane
-utilization is that of runs R2 and R7.
+The utilization and channel figures are from each revision's placement report in run R8, and the
+lane utilization is that of runs R2 and R7.
 
 ## Checks beside sign-off
 
@@ -73,7 +72,7 @@ The project's own scripts cover what `signoff` does not measure: a four-state si
 RTL in Icarus, scan shift through every chain, the SLVT share, idle power against the workload,
 the sum of both levels' IR drops, flat timing across the hierarchy with the slack through each
 lane port, the floorplan check, and the comparison of revision B's pins with revision A's (`make
-checks-all`, `make checks-top REVISION=b`, `make check-pins`). In run R7 every one of them passed
+checks-all`, `make checks-top REVISION=b`, `make check-pins`). In run R8 every one of them passed
 on both revisions. The pin comparison passed with 241 pins: every north, south and west pin has
 revision A's layer, shape and coordinates, and every east pin keeps its layer, shape, order and y
 with x moved by 8.277 um. The flat check also gives the slack through each lane port in both
