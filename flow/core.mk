@@ -175,10 +175,10 @@ $(CORE_PNR)/5_2_route.odb: $(CORE_PNR)/keys/route | $(CORE_PNR)/5_1_grt.odb
 # Last timing repair on extracted parasitics
 # A route that stops on a pin without access point (DRT-1231) is run again
 # from the routed database, with the nets of the named pins' cells cleared
-# as well, at most four times.
+# as well, at most eight times.
 $(CORE_PNR)/6_eco.odb: $(CORE_PNR)/keys/eco | $(CORE_PNR)/5_2_route.odb
 	@rm -f $(CORE_PNR)/eco_access_pins.txt
-	@for attempt in 1 2 3 4; do \
+	@for attempt in 1 2 3 4 5 6 7 8; do \
 	  echo "openroad core_eco.tcl > $(CORE_PNR)/logs/6_eco.log (attempt $$attempt)"; \
 	  if env $(CORE_ENV) SPMV_ECO_PINS=$(CORE_PNR)/eco_access_pins.txt $(OPENROAD) flow/pnr/core_eco.tcl \
 	      > $(CORE_PNR)/logs/6_eco.log 2>&1; then \
