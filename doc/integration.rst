@@ -163,10 +163,8 @@ Either clock can be stopped between edges and restarted, alone or with the
 other, while nothing arrives at its domain's input ports, and its domain
 goes on where it stopped. After a reset, both run
 until CONTROL has been resent. ``scan_en`` changes only while the clocks
-are stopped. The effect of each reset alone is listed in Beaune-SPMV
-Interface, section 9. A ring reset of one tile loses only the frames that
-the tile is receiving or forwarding and those that arrive while it is in
-reset, and the tiles after it take every later frame whole.
+are stopped. The effect of each reset alone, with the ring frames that a
+ring reset loses, is listed in Beaune-SPMV Interface, section 9.
 
 5 Router credits
 ================

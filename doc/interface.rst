@@ -437,8 +437,8 @@ core copy of CONTROL                         0, then the ring's value once resen
 nonzero banks, column tables, sum and        kept, but a word being written at the    kept
 vector banks                                 reset is undefined
 ring registers                               kept                                     reset values
-ring frames                                  forwarded as usual                       frames being received or
-                                                                                         forwarded are lost
+ring frames                                  forwarded as usual                       frames being received, held
+                                                                                         or forwarded are lost
 element and chain ports                      inputs dropped, outputs not valid        unaffected
 ring ports                                   unaffected                               inputs ignored, output not valid
 ===========================================  =======================================  ===================================

@@ -405,11 +405,10 @@ A reset of ``rst_n`` alone empties every queue and in-flight element,
 clears the credit counts, chain slots, status bits and the core's copy of
 CONTROL, and keeps the memory contents except for words being written at
 the reset. The ring domain keeps running and forwards frames. A reset of
-``ring_rst_n`` alone returns the ring registers to their reset values and
-drops the frames that the node is receiving or forwarding, while the core
-keeps working on its traffic. The next tile drops the cut frame, because an
-idle cycle ends a frame. The
-state-by-state list is in Beaune-SPMV Interface, section 9.
+``ring_rst_n`` alone returns the ring registers to their reset values,
+while the core keeps working on its traffic. The state-by-state list and
+the ring frames that a ring reset loses are given in Beaune-SPMV Interface,
+section 9.
 
 4.3 Crossings
 -------------
