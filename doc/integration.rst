@@ -19,8 +19,8 @@ timing and physical design in Beaune-SPMV Specification.
 ===========
 
 The two revisions are compared below, with design values from the
-specification, section 5, die areas from sign-off, and the sign-off status of run
-R8.
+specification, section 5, die areas from sign-off, and the sign-off status of
+each revision (section 10).
 
 ================  ===========================  ================================
 Item              Revision A                   Revision B
@@ -31,7 +31,8 @@ lanes             4 of 148.824 x 60.48 um      the same, at the same places
 netlist           RTL of commit 208c07d        the same synthesized netlist
 bumps             32, 16 a net                 the same 32
 hand-off folder   ``build/handoff/spmv_core``  ``build/handoff/spmv_core_revb``
-sign-off          passed (run R8)              passed (run R8)
+sign-off          passed in run R8, not a      passed in run R8, not a
+                  release run                  release run
 ================  ===========================  ================================
 
 Revision B takes a strip of 8.277 um, 0.04 of revision A's width, off the
@@ -455,9 +456,10 @@ R8).
 =========================
 
 Release 1.0 is commit 2dce302, and its ``make signoff`` from a clean
-checkout (run R7) signed off every level. The RTL of commit 208c07d was
-then built and signed off in the working checkout (run R8), with the
-status below.
+checkout (run R7) signed off every level. The RTL of commit 208c07d is not
+yet signed off. Each level passed sign-off in the working checkout in run
+R8, with the status below, but not in one ``make signoff`` from a clean
+checkout.
 
 ========  =====  ==================================================  ====
 Revision  Level  Status                                              Run

@@ -1142,4 +1142,4 @@ Commit       Change and reason
 ===========  ==============================================================
 
 Both revisions of the top were built again from this RTL, on the same
-lane, and signed off in run R8.
+lane, and each level passed sign-off in the working checkout in run R8.

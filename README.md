@@ -18,13 +18,13 @@ The picture shows the routed top level of revision A with each standard cell col
 
 ## Status
 
-**The RTL of commit 208c07d is signed off at both levels in both revisions.** Run R8 rebuilt
-both revisions of the top from one new synthesized netlist on the unchanged lane and gave SIGNOFF
-PASS on the lane and on both revisions. The project's own checks passed on both revisions, and
-the pin comparison shows that only the east edge moved, by exactly the strip's width of 8.277
-um. Run R8 ran in the working checkout, in several starts (`runs/r8_new_rtl.rst`), so it is not
-yet a release run from a clean checkout. Release 1.0 (commit 2dce302, run R7) is the last such
-run, on the RTL before this change.
+**The RTL of commit 208c07d is not yet signed off.** Each level passed sign-off in the
+working checkout in run R8, which rebuilt both revisions of the top from one new synthesized
+netlist on the unchanged lane: SIGNOFF PASS on the lane and on both revisions, every own check
+passing, and a pin comparison that shows only the east edge moved, by exactly the strip's width
+of 8.277 um. Run R8 ran in several starts (`runs/r8_new_rtl.rst`) and was not one `make signoff`
+from a clean checkout. Release 1.0 (commit 2dce302, run R7) is the last design signed off, on the
+RTL before this change.
 
 Since release 1.0 the top's RTL has changed at commit 208c07d (`doc/spec.rst`, section 12). A
 command with the clear flag and no q operand no longer clears q, and an idle ring cycle ends a
@@ -112,9 +112,12 @@ sign-off is the installed `signoff` command, which the project needs and does no
 
 `REVISION` defaults to `a`. Revision B reads revision A's synthesized netlist and the same lane,
 and builds in `build/flow/spmv_core_revb_pnr`. Every stage uses 8 threads, since the results
-repeat exactly only at a fixed thread count. `make core-grid-trial` lays the grid of the checkout
-on the built top's routed database, for sign-off's `ir` check alone (run G1). `FLOW_HOME` and
-`PDK_ROOT` default to the installed flow and kit.
+repeat exactly only at a fixed thread count. `FLOW_HOME` and `PDK_ROOT` default to the installed
+flow and kit.
+
+`make core-grid-trial` lays the grid of the checkout on the built top's routed database, for
+sign-off's `ir` check alone. It ran at commit c796699 on run R5's routed top (run G1). Every layout
+since then is built with that grid, so neither `make signoff` nor CI runs the trial.
 
 `build/` holds every result and can be a link to a cache folder. Stages rebuild when the content
 of their inputs changes.
