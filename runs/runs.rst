@@ -48,6 +48,12 @@ R8     spmv_core    sign-off, RTL     +0.052       0         +0.005  0         0
                     208c07d
 R8     spmv_core B  sign-off, RTL     +0.028       0         +0.004  0         0    37,817  die 198.7 x 264.6
                     208c07d
+R9     spmv_lane    sign-off, clean   +0.013       0         +0.005  0         0    19,842  core 148.8 x 60.5
+                    checkout
+R9     spmv_core    final, sign-off   +0.052       0         +0.005  0         0    37,236  die 206.9 x 264.6
+                    stopped
+R9     spmv_core B  detailed route,   +0.029       0         +0.001  0         0    37,777  die 198.7 x 264.6
+                    ECO stopped
 =====  ===========  ================  ===========  ========  ======  ========  ===  ======  ===================
 
 Run R7 is release 1.0, ``make signoff`` from a clean checkout of commit
@@ -56,7 +62,11 @@ every level, with every own check and the pin comparison passing. Run R8
 built both revisions of the top again from the RTL of commit 208c07d,
 whose clear flag and ring framing changed, in the working checkout, and
 gave SIGNOFF PASS at every level after three starts and a sign-off
-configuration entry for a register that synthesis merges.
+configuration entry for a register that synthesis merges. Run R9, ``make
+signoff`` from a clean checkout of commit 5b214a3, gave SIGNOFF PASS on the
+lane and repeated run R8's top layouts. It was stopped in revision A's
+sign-off and in revision B's third ECO attempt, since each attempt that
+stops on DRT-1231 takes about an hour.
 Runs RB1 to RB3 build revision B of the top (``spmv_core B``) from
 revision A's synthesized netlist on the outline that the router's strip
 leaves. Run RB1 kept revision A's floorplan and its detailed route was
@@ -77,7 +87,7 @@ r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
 r4_core_signoff.rst, b1_mutant_survivors.rst, r5_clean_signoff.rst,
 g1_top_grid.rst, r6_clean_signoff.rst (R6 and the top's sign-off run
 again, R6b), rb1_revb_trial.rst, rb3_revb_floorplan.rst (RB2 and
-RB3), r7_release.rst and r8_new_rtl.rst. The README's picture ``routed_core.png`` and the lane's
+RB3), r7_release.rst, r8_new_rtl.rst and r9_clean_head.rst. The README's picture ``routed_core.png`` and the lane's
 ``routed_lane.png`` are drawn from the final databases of runs R8 and R6 by
 ``make core-picture`` and ``make lane-picture``, and revision B's
 ``routed_core_revb.png`` from run R8's. Runs R5, R6 and R7 are ``make

@@ -23,8 +23,11 @@ working checkout in run R8, which rebuilt both revisions of the top from one new
 netlist on the unchanged lane: SIGNOFF PASS on the lane and on both revisions, every own check
 passing, and a pin comparison that shows only the east edge moved, by exactly the strip's width
 of 8.277 um. Run R8 ran in several starts (`runs/r8_new_rtl.rst`) and was not one `make signoff`
-from a clean checkout. Release 1.0 (commit 2dce302, run R7) is the last design signed off, on the
-RTL before this change.
+from a clean checkout. Run R9, `make signoff` from a clean checkout of commit 5b214a3, gave
+SIGNOFF PASS on the lane and repeated run R8's layouts of the top, but was stopped in revision B's
+routed ECO stage, whose attempts after a DRT-1231 stop take about an hour each
+(`runs/r9_clean_head.rst`). Release 1.0 (commit 2dce302, run R7) is the last design signed off,
+on the RTL before this change.
 
 Since release 1.0 the top's RTL has changed at commit 208c07d (`doc/spec.rst`, section 12). A
 command with the clear flag and no q operand no longer clears q, and an idle ring cycle ends a
