@@ -110,7 +110,7 @@ $(eval $(call key_file,$(CORE_PNR)/keys/views,$(CORE_VIEWS_KEY)))
 # ============================================================================
 
 .PHONY: core-synth core-lane-views core-floorplan core-pdn core-place core-cts core-groute core-route \
-        core-final core-eco core-views core-check
+        core-final core-eco core-eco-probe core-views core-check
 core-synth:      $(CORE)/1_synth.v
 core-lane-views: $(CORE_LANE_LEF) $(CORE_LANE_LIB)
 core-floorplan:  $(CORE_PNR)/2_floorplan.odb
@@ -190,6 +190,14 @@ $(CORE_PNR)/6_eco.odb: $(CORE_PNR)/keys/eco | $(CORE_PNR)/5_2_route.odb
 	  echo "$$pins" | tee -a $(CORE_PNR)/eco_access_pins.txt; \
 	done; \
 	echo "core_eco: the route still stops on a pin without access point"; exit 1
+
+# Trial, outside make signoff and CI: the ECO stage's repair on the routed
+# database, then the router's pin access in place of the route, counting
+# the signal pins without a preferred access point (run P9)
+core-eco-probe: $(CORE_PNR)/keys/eco | $(CORE_PNR)/5_2_route.odb
+	env $(CORE_ENV) SPMV_ECO_PROBE=access $(OPENROAD) flow/pnr/core_eco.tcl > $(CORE_PNR)/logs/6_eco_probe.log 2>&1 || \
+	  { tail -20 $(CORE_PNR)/logs/6_eco_probe.log; exit 1; }
+	grep '^eco' $(CORE_PNR)/logs/6_eco_probe.log
 
 # Fill, final database and extraction
 $(CORE_PNR)/6_final.odb $(CORE_PNR)/6_final.def &: $(CORE_PNR)/keys/final | $(CORE_PNR)/6_eco.odb

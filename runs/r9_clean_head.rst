@@ -78,11 +78,13 @@ working session.
 Cause and next step
 -------------------
 
-The pins that stop the router lie beside the repair's cells, yet outside
-the one-row reach that the stage clears, and each stop names only the
-pins that the router met so far. The stage has to find those pins before
-it routes, or clear a wider reach, so that one attempt routes. The
-release run is then to be started again from a clean checkout.
+Run P9 found that every pin, the stopping ones among them, has an access
+point after the repair and before the route, so neither a pin check
+before the route nor a wider clearing reaches the cause: the router stops
+when none of a pin's access points lies inside the routing window that
+sets up its net. The stage needs another way to route the repair's nets
+in one attempt, or a repair that leaves the routed top without misses,
+before the release run is started again from a clean checkout.
 
 Not run
 -------

@@ -67,6 +67,8 @@ signoff`` from a clean checkout of commit 5b214a3, gave SIGNOFF PASS on the
 lane and repeated run R8's top layouts. It was stopped in revision A's
 sign-off and in revision B's third ECO attempt, since each attempt that
 stops on DRT-1231 takes about an hour.
+Run P9 ran the ECO stage's repair on run R9's routed tops and found every
+pin with an access point before the route.
 Runs RB1 to RB3 build revision B of the top (``spmv_core B``) from
 revision A's synthesized netlist on the outline that the router's strip
 leaves. Run RB1 kept revision A's floorplan and its detailed route was
@@ -87,7 +89,8 @@ r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
 r4_core_signoff.rst, b1_mutant_survivors.rst, r5_clean_signoff.rst,
 g1_top_grid.rst, r6_clean_signoff.rst (R6 and the top's sign-off run
 again, R6b), rb1_revb_trial.rst, rb3_revb_floorplan.rst (RB2 and
-RB3), r7_release.rst, r8_new_rtl.rst and r9_clean_head.rst. The README's picture ``routed_core.png`` and the lane's
+RB3), r7_release.rst, r8_new_rtl.rst, r9_clean_head.rst and p9_eco_access_probe.rst.
+The README's picture ``routed_core.png`` and the lane's
 ``routed_lane.png`` are drawn from the final databases of runs R8 and R6 by
 ``make core-picture`` and ``make lane-picture``, and revision B's
 ``routed_core_revb.png`` from run R8's. Runs R5, R6 and R7 are ``make

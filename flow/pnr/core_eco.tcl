@@ -171,6 +171,35 @@ if {$misses} {
   puts "eco: $cleared nets of [llength $beside] cells beside the changes routed again"
 
   global_route -end_incremental -congestion_report_file $build/reports/6_eco.congestion.rpt
+
+  # SPMV_ECO_PROBE=access stops here: it computes the router's pin access
+  # and counts the signal pins left without a preferred access point, then
+  # exits without routing or writing a database (make core-eco-probe).
+  if {[info exists ::env(SPMV_ECO_PROBE)]} {
+    if {$::env(SPMV_ECO_PROBE) ne "access"} {
+      error "core_eco: SPMV_ECO_PROBE is access, not $::env(SPMV_ECO_PROBE)"
+    }
+    pin_access
+    set checked 0
+    set without 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        incr checked
+        if {[llength [$iterm getPrefAccessPoints]] == 0} {
+          puts "eco probe: no access point [$inst getName]/[[$iterm getMTerm] getName]"
+          incr without
+        }
+      }
+    }
+    if {$checked == 0} {
+      error "core_eco: the probe found no signal pins"
+    }
+    puts "eco probe: $checked signal pins of standard cells, $without without a preferred access point"
+    exit
+  }
   detailed_route \
     -output_drc $build/reports/6_eco.drc.rpt \
     -verbose 1
