@@ -122,6 +122,11 @@ flow and kit.
 sign-off's `ir` check alone. It ran at commit c796699 on run R5's routed top (run G1). Every layout
 since then is built with that grid, so neither `make signoff` nor CI runs the trial.
 
+`make core-eco-probe` runs the routed ECO stage's repair on the built top's routed database and
+then the router's pin access in place of the route, and counts the signal pins without an access
+point. It ran at commit 1177da2 on run R9's routed tops (run P9). Neither `make signoff` nor CI
+runs it.
+
 `build/` holds every result and can be a link to a cache folder. Stages rebuild when the content
 of their inputs changes.
 
