@@ -89,7 +89,8 @@ CORE_CTS_KEY := $(call stage_key,flow/pnr/core_corners.tcl flow/pnr/core_cts.tcl
   flow/pnr/core_clock_report.tcl flow/pnr/core_timing_report.tcl $(CORE_SDC),$(CORE_PLACE_KEY))
 CORE_GROUTE_KEY := $(call stage_key,flow/pnr/core_groute.tcl,$(CORE_CTS_KEY))
 CORE_ROUTE_KEY := $(call stage_key,flow/pnr/core_route.tcl flow/pnr/core_extract.tcl,$(CORE_GROUTE_KEY))
-CORE_ECO_KEY := $(call stage_key,flow/pnr/core_eco.tcl,$(CORE_ROUTE_KEY))
+CORE_ECO_PINS := flow/eco/core_eco_pins_$(REVISION).txt
+CORE_ECO_KEY := $(call stage_key,flow/pnr/core_eco.tcl $(CORE_ECO_PINS),$(CORE_ROUTE_KEY))
 CORE_FINAL_KEY := $(call stage_key,flow/pnr/core_finish.tcl $(wildcard $(CORE_LANE_GDS)),$(CORE_ECO_KEY))
 CORE_VIEWS_KEY := $(call stage_key,flow/pnr/core_views.tcl flow/pnr/core_sdc.tcl flow/sdc/spmv_core.shift.sdc,$(CORE_FINAL_KEY))
 
@@ -173,11 +174,13 @@ $(CORE_PNR)/5_2_route.odb: $(CORE_PNR)/keys/route | $(CORE_PNR)/5_1_grt.odb
 	@grep 'DRT-0199\|Total wire length =\|^clock:\|^5_2_route:' $(CORE_PNR)/logs/5_2_route.log | tail -4
 
 # Last timing repair on extracted parasitics
-# A route that stops on a pin without access point (DRT-1231) is run again
-# from the routed database, with the nets of the named pins' cells cleared
-# as well, at most eight times.
+# The nets of the cells of the pins in CORE_ECO_PINS, on which the router
+# stopped in earlier runs, are cleared from the first attempt. A route that
+# stops on a pin without access point (DRT-1231) is run again from the
+# routed database, with the nets of the named pins' cells cleared as well,
+# at most eight times.
 $(CORE_PNR)/6_eco.odb: $(CORE_PNR)/keys/eco | $(CORE_PNR)/5_2_route.odb
-	@rm -f $(CORE_PNR)/eco_access_pins.txt
+	@cp $(CORE_ECO_PINS) $(CORE_PNR)/eco_access_pins.txt
 	@for attempt in 1 2 3 4 5 6 7 8; do \
 	  echo "openroad core_eco.tcl > $(CORE_PNR)/logs/6_eco.log (attempt $$attempt)"; \
 	  if env $(CORE_ENV) SPMV_ECO_PINS=$(CORE_PNR)/eco_access_pins.txt $(OPENROAD) flow/pnr/core_eco.tcl \

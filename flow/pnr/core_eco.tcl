@@ -122,7 +122,8 @@ if {$misses} {
   # net keeps the earlier wire, and the router then stops with DRT-1231
   # when it rips that net up. The nets of every cell within a site row of
   # a changed one, and of the cells named by an earlier attempt of this
-  # stage (SPMV_ECO_PINS), therefore lose their wires too.
+  # stage or of an earlier run (SPMV_ECO_PINS, where a line that starts
+  # with # is a comment), therefore lose their wires too.
   set reach [expr {round(0.27 * [$block getDefUnits])}]
   set changed {}
   dict for {name place} [inst_places $block] {
@@ -150,6 +151,7 @@ if {$misses} {
   if {[info exists ::env(SPMV_ECO_PINS)] && [file exists $::env(SPMV_ECO_PINS)]} {
     set channel [open $::env(SPMV_ECO_PINS)]
     foreach pin [split [string trim [read $channel]] "\n"] {
+      if {[string match "#*" $pin]} continue
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} {
         error "core_eco: no instance for pin $pin"
