@@ -217,7 +217,7 @@ The findings are listed below, each with the run or check that covers it.
 
 All 12 bench runs pass on the frozen RTL of commit 208c07d with the lane
 queue depth of 32, and sign-off's bench passes at both levels on RTL and on
-the routed netlists (run R8). Runs S1, P1 to P5, I1 and R1 to R4 are
+the routed netlists (run R10). Runs S1, P1 to P5, I1 and R1 to R4 are
 recorded. The floorplan check runs on the lane after global placement in
 CI and on the placed top with ``make core-check``, where it passed all 688
 items once the chains were balanced.

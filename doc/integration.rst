@@ -31,8 +31,9 @@ lanes             4 of 148.824 x 60.48 um      the same, at the same places
 netlist           RTL of commit 208c07d        the same synthesized netlist
 bumps             32, 16 a net                 the same 32
 hand-off folder   ``build/handoff/spmv_core``  ``build/handoff/spmv_core_revb``
-sign-off          passed in run R8, not a      passed in run R8, not a
-                  release run                  release run
+sign-off          SIGNOFF PASS in run R10,     SIGNOFF PASS in run R10,
+                  ``make signoff`` from a      ``make signoff`` from a
+                  clean checkout               clean checkout
 ================  ===========================  ================================
 
 Revision B takes a strip of 8.277 um, 0.04 of revision A's width, off the
@@ -455,18 +456,16 @@ R8).
 10 What is not signed off
 =========================
 
-Release 1.0 is commit 2dce302, and its ``make signoff`` from a clean
-checkout (run R7) signed off every level. The RTL of commit 208c07d is not
-yet signed off. Each level passed sign-off in the working checkout in run
-R8, with the status below, but not in one ``make signoff`` from a clean
-checkout.
+The RTL of commit 208c07d is signed off. Run R10, ``make signoff`` from a
+clean checkout of commit 061abf0, gave the status below in one piece.
+Release 1.0 is commit 2dce302, signed off in run R7 on the RTL before.
 
 ========  =====  ==================================================  ====
 Revision  Level  Status                                              Run
 ========  =====  ==================================================  ====
-A and B   lane   SIGNOFF PASS, one lane for both revisions           R8
-A         top    SIGNOFF PASS, own checks passed                     R8
-B         top    SIGNOFF PASS, own checks and pins passed            R8
+A and B   lane   SIGNOFF PASS, one lane for both revisions           R10
+A         top    SIGNOFF PASS, own checks passed                     R10
+B         top    SIGNOFF PASS, own checks and pins passed            R10
 ========  =====  ==================================================  ====
 
 The items below are outside what sign-off and the project's checks
@@ -479,15 +478,15 @@ cover, or rest on estimates.
 - The SRAM macros have no layout. The GDS holds them as empty outlines, so
   DRC and LVS do not cover their inside.
 - The DRC deck judged 114 of revision A's 567 windows, 108 of revision B's
-  540 and 36 of the lane's 105, as sign-off draws them (run R8). Sign-off's
+  540 and 36 of the lane's 105, as sign-off draws them (run R10). Sign-off's
   antenna check is not applicable at either level, since the kit has no
   antenna rules.
 - The top's equivalence was compared with ``scan_en`` and
   ``u_lane*/scan_in*`` held at 0. Its comparison with the RTL is not a full
   proof, since 29 of 18,050 compare points in revision A and 9 of 17,923
-  in revision B rest on 20,000 random cycles (run R8).
+  in revision B rest on 20,000 random cycles (run R10).
   Shift through every chain is checked separately by ``make
-  check-scan-core`` (run R8).
+  check-scan-core`` (run R10).
 - The lane's views are abstracts, and flat timing across the lane
   boundary is run only by the project (section 9.4).
 - Sign-off ran without its ``--release`` bars, since the configurations

@@ -1142,4 +1142,5 @@ Commit       Change and reason
 ===========  ==============================================================
 
 Both revisions of the top were built again from this RTL, on the same
-lane, and each level passed sign-off in the working checkout in run R8.
+lane, and signed off at every level in run R10, ``make signoff`` from a
+clean checkout of commit 061abf0.

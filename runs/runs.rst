@@ -54,6 +54,12 @@ R9     spmv_core    final, sign-off   +0.052       0         +0.005  0         0
                     stopped
 R9     spmv_core B  detailed route,   +0.029       0         +0.001  0         0    37,777  die 198.7 x 264.6
                     ECO stopped
+R10    spmv_lane    sign-off, clean   +0.013       0         +0.005  0         0    19,842  core 148.8 x 60.5
+                    checkout
+R10    spmv_core    sign-off, clean   +0.052       0         +0.005  0         0    37,236  die 206.9 x 264.6
+                    checkout
+R10    spmv_core B  sign-off, clean   +0.028       0         +0.004  0         0    37,817  die 198.7 x 264.6
+                    checkout
 =====  ===========  ================  ===========  ========  ======  ========  ===  ======  ===================
 
 Run R7 is release 1.0, ``make signoff`` from a clean checkout of commit
@@ -69,6 +75,12 @@ sign-off and in revision B's third ECO attempt, since each attempt that
 stops on DRT-1231 takes about an hour.
 Run P9 ran the ECO stage's repair on run R9's routed tops and found every
 pin with an access point before the route.
+Run R10, ``make signoff`` from a clean checkout of commit 061abf0, whose
+ECO stage clears from its first attempt the nets of the pins that stopped
+runs R8 and R9, routed each revision's ECO in one attempt, repeated run
+R8's layouts and figures, and gave SIGNOFF PASS at every level with every
+own check and the pin comparison passing. It signs off the RTL of commit
+208c07d.
 Runs RB1 to RB3 build revision B of the top (``spmv_core B``) from
 revision A's synthesized netlist on the outline that the router's strip
 leaves. Run RB1 kept revision A's floorplan and its detailed route was
@@ -89,11 +101,12 @@ r2_lane_signoff.rst, i1_idle_power.rst, r3_core_channels.rst,
 r4_core_signoff.rst, b1_mutant_survivors.rst, r5_clean_signoff.rst,
 g1_top_grid.rst, r6_clean_signoff.rst (R6 and the top's sign-off run
 again, R6b), rb1_revb_trial.rst, rb3_revb_floorplan.rst (RB2 and
-RB3), r7_release.rst, r8_new_rtl.rst, r9_clean_head.rst and p9_eco_access_probe.rst.
+RB3), r7_release.rst, r8_new_rtl.rst, r9_clean_head.rst, p9_eco_access_probe.rst and
+r10_clean_head.rst.
 The README's picture ``routed_core.png`` and the lane's
 ``routed_lane.png`` are drawn from the final databases of runs R8 and R6 by
 ``make core-picture`` and ``make lane-picture``, and revision B's
-``routed_core_revb.png`` from run R8's. Runs R5, R6 and R7 are ``make
+``routed_core_revb.png`` from run R8's. Runs R5, R6, R7 and R10 are ``make
 signoff`` from a clean checkout. Run R5 reproduced runs R2 and R4, and run
 R6 built the top with the grid of run G1 and the balanced scan chains. Sign-off
 figures of each recorded run are appended to signoff.csv by ``signoff run

@@ -18,16 +18,15 @@ The picture shows the routed top level of revision A with each standard cell col
 
 ## Status
 
-**The RTL of commit 208c07d is not yet signed off.** Each level passed sign-off in the
-working checkout in run R8, which rebuilt both revisions of the top from one new synthesized
-netlist on the unchanged lane: SIGNOFF PASS on the lane and on both revisions, every own check
-passing, and a pin comparison that shows only the east edge moved, by exactly the strip's width
-of 8.277 um. Run R8 ran in several starts (`runs/r8_new_rtl.rst`) and was not one `make signoff`
-from a clean checkout. Run R9, `make signoff` from a clean checkout of commit 5b214a3, gave
-SIGNOFF PASS on the lane and repeated run R8's layouts of the top, but was stopped in revision B's
-routed ECO stage, whose attempts after a DRT-1231 stop take about an hour each
-(`runs/r9_clean_head.rst`). Release 1.0 (commit 2dce302, run R7) is the last design signed off,
-on the RTL before this change.
+**The RTL of commit 208c07d is signed off at both levels in both revisions.** Run R10, `make
+signoff` from a clean checkout of commit 061abf0 with an empty build folder and home folder, gave
+SIGNOFF PASS on the lane and on both revisions of the top in one piece of 5 h 35 min. Every own check
+passed, and the pin comparison shows only the east edge moved, by exactly the strip's width of
+8.277 um (`runs/r10_clean_head.rst`). The routed ECO stage clears from its first attempt the nets
+of the cells whose pins stopped its router (DRT-1231) in earlier runs at 8 threads
+(`flow/eco/`), and both revisions routed their ECO in one attempt. After a change before that
+stage, or at another thread count, the router can stop on other pins, and each further attempt
+takes about an hour. Release 1.0 (commit 2dce302, run R7) is the RTL before this change.
 
 Since release 1.0 the top's RTL has changed at commit 208c07d (`doc/spec.rst`, section 12). A
 command with the clear flag and no q operand no longer clears q, and an idle ring cycle ends a
@@ -39,7 +38,7 @@ west pin, and has a floorplan of its own for the narrower band (`doc/spec.rst`, 
 ## Targets and results
 
 The table gives each target of the specification with the measured figure of each revision. All
-figures are from run R8, on the RTL of commit 208c07d: sign-off figures from `signoff run
+figures are from run R10, on the RTL of commit 208c07d: sign-off figures from `signoff run
 --record` on each level (`runs/signoff.csv`), and the project's own checks on the sign-off
 layouts and parasitics. The lane is the same in both revisions. Figures that rest
 on the typical-only SRAM views, power and IR drop among them, are estimates.
@@ -66,8 +65,8 @@ on the typical-only SRAM views, power and IR drop among them, are estimates.
 | Lane cells | about 20,000 | 20,045 at queue depth 32 (run S2) | the same lane |
 | Top cells | 17,000 planned, corrected to 35,000 | 35,500 after synthesis, 37,236 routed | the same netlist, 37,817 routed |
 
-The utilization and channel figures are from each revision's placement report in run R8, and the
-lane utilization is that of runs R2 and R7.
+The utilization and channel figures are from each revision's placement report in run R10, and the
+lane's are from its placement and final reports in the same run.
 
 ## Checks beside sign-off
 
@@ -75,7 +74,7 @@ The project's own scripts cover what `signoff` does not measure: a four-state si
 RTL in Icarus, scan shift through every chain, the SLVT share, idle power against the workload,
 the sum of both levels' IR drops, flat timing across the hierarchy with the slack through each
 lane port, the floorplan check, and the comparison of revision B's pins with revision A's (`make
-checks-all`, `make checks-top REVISION=b`, `make check-pins`). In run R8 every one of them passed
+checks-all`, `make checks-top REVISION=b`, `make check-pins`). In run R10 every one of them passed
 on both revisions. The pin comparison passed with 241 pins: every north, south and west pin has
 revision A's layer, shape and coordinates, and every east pin keeps its layer, shape, order and y
 with x moved by 8.277 um. The flat check also gives the slack through each lane port in both
