@@ -457,7 +457,10 @@ R8).
 =========================
 
 The RTL of commit 208c07d is signed off. Run R10, ``make signoff`` from a
-clean checkout of commit 061abf0, gave the status below in one piece.
+clean checkout of commit 061abf0, gave the status below in one piece,
+with setup at SS of +0.052 ns in revision A, +0.028 ns in revision B and
++0.013 ns in the lane, and hold at FF of +0.005 ns, +0.004 ns and
++0.005 ns.
 Release 1.0 is commit 2dce302, signed off in run R7 on the RTL before.
 
 ========  =====  ==================================================  ====

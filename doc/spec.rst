@@ -1143,4 +1143,6 @@ Commit       Change and reason
 
 Both revisions of the top were built again from this RTL, on the same
 lane, and signed off at every level in run R10, ``make signoff`` from a
-clean checkout of commit 061abf0.
+clean checkout of commit 061abf0: the top holds setup by +0.052 ns in
+revision A and +0.028 ns in revision B at SS, and hold by +0.005 ns and
++0.004 ns at FF, and the lane by +0.013 ns and +0.005 ns.
